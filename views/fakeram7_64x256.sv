@@ -1,0 +1,31 @@
+// Behavioural model of the 64 x 256 single-port SRAM macro.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] words [64];
+
+  // An unknown write enable or address corrupts every word, as in the kit's models.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+        for (int index = 0; index < 64; index++) begin
+          words[index] <= 'x;
+        end
+      end
+      else if (we_in) begin
+        words[addr_in] <= wd_in;
+      end
+      rd_out <= words[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
