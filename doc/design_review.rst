@@ -1,0 +1,130 @@
+======================
+Smew-PRC design review
+======================
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each
+row is a fault shown by a failing case. R1 to R10 were found in the first plan, and R11 to R13 when the revised plan
+was reviewed the same way. R14 and R15 were found while the specification was written. The plan was changed for each row, and the specification describes the fixed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - high
+     - The macros have no write mask. A file entry held only the vector, so the write-back of an accepted order wrote
+       zeros over the limit and tier in bank part 2. The next order on that account was checked against limit 0 with
+       tier 0's credits.
+     - Each entry holds the whole row (vector, limit, tier), filled on allocation, and a write-back writes all 384 bits
+       in one cycle.
+     - bench run test=random, bench run test=tables (rows read back after eviction), ``make model`` (file pipeline)
+   * - R2
+     - high
+     - A register write to an account with a clean file entry waited for the entry to leave the file. Only issue could
+       reuse the entry, and issue held orders for that account, so both ports hung. With no traffic the write hung as
+       well.
+     - A taken account-row access frees the account's clean idle entry and waits only for a busy or dirty one, which
+       ends after its last commit and write-back.
+     - bench run test=account_race (with and without traffic), ``make model`` (deadlock)
+   * - R3
+     - medium
+     - A register write to an account with no entry was not ordered against an order on that account issued in the next
+       cycle. The order read the old row, and its write-back then erased the register write.
+     - Orders on the account are held from the take until the write has landed, and the access waits for an order
+       transferred in the cycle after the take.
+     - bench run test=account_race (an order in each cycle of the window), ``make model``
+   * - R4
+     - high
+     - A cfg reset while the core held a taken request let the cfg side read the handshake as idle, take the next
+       request and take the old request's acknowledge as its own. The new write was lost and the old one used
+       the new data. A core reset acknowledged register accesses at once, so the port accepted transfers while the
+       logic behind it was in reset.
+     - The core latches address and data at the take and returns a busy level until the request falls. The cfg side's
+       busy synchronizer resets to busy, and the cfg side takes nothing new until it reads idle. No access is
+       acknowledged while the core is in reset.
+     - bench run test=cfg_reset, bench run test=core_reset (access pending, access in the first cycle after), ``make
+       model`` (handshake)
+   * - R5
+     - high
+     - With a cancel always accepted, q = -2048 on a row with one negative loss raised that scenario's loss by 204,800
+       per order and drove the account far over its limit.
+     - An order whose fill vector is nowhere positive is a release and is always accepted. Any other order, a negative
+       quantity included, needs margin <= limit.
+     - bench run test=corners, bench run test=random (mixed-sign rows, negative quantities)
+   * - R6
+     - medium
+     - On one account at one order per six cycles the entry did not go idle, so it was not written back. A core reset
+       then lost all commits since the account entered the file.
+     - Each commit is written back within 32 cycles, even while its entry stays busy, so a core reset loses only the
+       commits of the last 32 cycles.
+     - bench run test=core_reset (single-account stream, bank rows checked against the model)
+   * - R7
+     - medium
+     - A two-entry skid buffer took orders faster than issue. At the full rate each order waited two extra cycles, and
+       its decision came 13 cycles after its transfer.
+     - ``ord_ready`` is low in the cycle after each transfer and while the order on the pins cannot issue.
+     - bench run test=workload (FIGURE max_latency_cycles, at most 12)
+   * - R8
+     - medium
+     - A table write is a read-modify-write over two macro cycles. At the full order rate an order's read fell between
+       them and overwrote the shared output register, so a risk row was written back with another row's data.
+     - The access holds the row in a register of its own between the read and the write.
+     - bench run test=tables (table writes under full-rate traffic, read back and used by the next orders)
+   * - R9
+     - medium
+     - The issue decision stood in front of the macro enables, about 310 um from the risk arrays on the east edge. That
+       path took about 810 ps at SS.
+     - Macro addresses come straight from the input register and enables from flops. Issue sits in the centre.
+     - placed timing at SS (issue to macro pins), then sign-off timing
+   * - R10
+     - medium
+     - The add stage (8:1 entry select, 22-bit add, saturation) and max1 were estimated at about 860 ps in LVT at SS,
+       over budget with a shared select net or two chained compares.
+     - The entry select and accept flops are copied into each lane. max1 uses six parallel compares and a one-hot
+       select.
+     - placed timing at SS (loop stages), then sign-off timing
+   * - R11
+     - high
+     - An order held at issue repeated its bank read in each cycle it waited, so write-backs to that bank found no free
+       cycle. When the order was waiting for a file entry that only a write-back could free, the order port hung.
+     - No read is repeated. The check runs before the transfer, each bank read belongs to a transferred order, and
+       transfers are at least two cycles apart, so each bank is free at least once in two cycles.
+     - bench run test=account_race and bench run test=random, with a full file and back-pressure
+   * - R12
+     - medium
+     - The account map packed the 384-bit row into 32-bit words, so a 22-bit loss straddled two words. A live update
+       let orders see a loss with one half new and the other old.
+     - Each field lies whole in one word. An account takes a stride of 32 words, with one word per loss and one for
+       limit and tier.
+     - bench run test=tables
+   * - R13
+     - medium
+     - When two orders on one account were sent back to back, the second was transferred two cycles after the first but
+       could issue only six cycles after it. Its decision came 15 cycles after its transfer, over the 12 allowed.
+     - The check runs in the cycle before the transfer and keeps ``ord_ready`` low until the order can issue. Every
+       transferred order issues at once, and its decision comes 11 cycles later with ``dec_ready`` high.
+     - bench run test=workload (FIGURE max_latency_cycles)
+   * - R14
+     - medium
+     - Write-back took the lowest-index dirty entry. In a stream of misses on one bank, each free cycle of that bank went
+       to a lower-index entry committed two cycles before, so a higher-index dirty entry stayed dirty for as long as the
+       stream lasted. A core reset then lost that commit however old it was, and a register access to the account
+       waited as long.
+     - The control picks the entry whose oldest commit not yet in the bank is oldest, so every commit reaches its bank
+       within 32 cycles.
+     - bench run test=core_reset (rows checked after the reset), ``make model`` (file pipeline)
+   * - R15
+     - high
+     - A core reset drops the core's busy level without the core having seen the request fall. The cfg side could then
+       leave its wait, start the next request, and take the done of a repeated execution of the previous request as its
+       own acknowledge.
+     - The cfg side toggles a request parity with each request, held with address and data. The core returns the parity
+       of the request it executed, and the cfg side acknowledges only a matching one. The core also leaves its done
+       state when a newer parity arrives.
+     - ``make model`` (handshake), bench run test=core_reset

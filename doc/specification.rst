@@ -1,0 +1,772 @@
+======================
+Smew-PRC specification
+======================
+
+Smew-PRC checks each order of one 100GbE order-entry port against its account's portfolio margin before the order
+leaves the gateway. The gateway places four instances, one per port. Each is the flat ASAP7 block ``smew_prc``, closed
+at 914 ps (1.09375 GHz) on ``core_clk``, with about 50,000 placed cells and ten SRAM macros (both figures are
+estimates).
+
+An order names an account, an instrument and a signed quantity. We scale the instrument's 16-scenario loss row by the
+quantity, add it to the account's 16-scenario loss vector, add the spread credit of the account's tier, take the worst
+scenario and compare it with the account's limit. An accepted order commits the new vector. Accounts live in two SRAM
+banks. An eight-entry file of flops beside the lanes holds each account from its bank read to its write-back, so that
+orders on one account follow each other without a trip through the SRAM.
+
+
+Function
+========
+
+Arithmetic is two's complement and saturates at 22 bits, with no rounding. ``sat22`` clamps to
+[-2\ :sup:`21`, 2\ :sup:`21` - 1]. For each scenario s from 0 to 15:
+
+.. code-block:: text
+
+   P[s]   = sat22(q * L[s])             fill vector
+   V'[s]  = sat22(V[s] + P[s])          new account vector
+   W[s]   = sat22(V'[s] + C[tier][s])   with the tier's spread credit
+   margin = max over s of W[s]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - value
+     - width
+     - source
+   * - q (quantity)
+     - 12, signed
+     - the order
+   * - L[s] (loss per contract)
+     - 12, signed
+     - risk array row of the order's instrument
+   * - V[s] (account loss)
+     - 22, signed
+     - account row, or the file entry that holds it
+   * - C[t][s] (spread credit)
+     - 16, signed
+     - credit row of the account's tier t
+   * - limit
+     - 22, signed
+     - account row
+   * - tier
+     - 6, unsigned
+     - account row
+
+The decision follows these rules:
+
+- An order whose fill vector is nowhere positive (every P[s] <= 0) is a release. It is accepted with reason 1. A zero
+  quantity is therefore a release.
+- Any other order is accepted with reason 0 when margin <= limit, both signed, and rejected with reason 2 otherwise. A
+  negative quantity on a row that holds a negative loss raises that scenario's loss, so it is checked like any order.
+- An accepted order, with either reason, writes V' into the account. A rejected order leaves V as it was.
+- The decision carries the margin whatever the outcome.
+
+The reference model in model/ is the bit-exact definition, and the testbench's scoreboard is built on it.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 44 20
+
+   * - interface
+     - edge
+     - signals
+     - clock
+   * - order in
+     - south, west half
+     - ``ord_data[63:0]``, ``ord_valid`` in, ``ord_ready`` out
+     - core_clk
+   * - decision out
+     - south, east half
+     - ``dec_data[63:0]``, ``dec_valid`` out, ``dec_ready`` in
+     - core_clk
+   * - register port
+     - west
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]`` in, ``cfg_ack``, ``cfg_rdata[31:0]`` out
+     - cfg_clk
+   * - scan
+     - west
+     - ``scan_en``, ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
+     - both, shift mode
+   * - clocks and resets
+     - west
+     - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
+     - resets asynchronous
+
+Widths, timing budgets, word formats, handshakes and the register map are given in the Smew-PRC interface
+specification, from its section Ports onwards. All outputs leave a flop at the pin.
+
+
+Pipeline
+========
+
+Cycle 0 is the transfer cycle, in which ``ord_valid`` and ``ord_ready`` are both high. The order is checked in the cycle
+before (cycle -1), while it waits on the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - cycle
+     - stage
+     - work
+   * - -1
+     - check
+     - Account match against the file tags, spacing, file space, decision slots and register hold. The result sets
+       ``ord_ready`` for cycle 0.
+   * - 0
+     - in
+     - The input register loads the order with the check's hit, entry index and bank-read flag. At the end of the cycle
+       the file entry is allocated or matched.
+   * - 1
+     - issue
+     - Bank ``account[0]`` is read at row ``account[8:1]`` when the order missed. The risk array is read at row
+       ``instrument`` for each order. Addresses come straight from the input register, and enables from flops.
+   * - 2
+     - mem
+     - Macro outputs are registered beside the macros. Each bank part's 2:1 bank select sits in its channel, ahead of
+       that register.
+   * - 3
+     - fill, mul1
+     - On a miss, write port 1 fills the entry (vector to the lanes, limit and tier to the control). The credit table
+       is read at the tier, taken from the bank register on a miss and from the entry on a hit. The limit is taken the
+       same way. First half of the multiply.
+   * - 4
+     - mul2
+     - P is saturated and registered. The credit row is registered beside the credit macro.
+   * - 5
+     - add
+     - Read port 1 selects the entry through a select flop copied into each lane. V' = sat22(V + P) is registered. C
+       is registered in the lane.
+   * - 6
+     - credit
+     - W = sat22(V' + C) is registered.
+   * - 7
+     - max1
+     - 16 to 4 inside each lane quad, by six parallel compares and a one-hot select.
+   * - 8
+     - max2
+     - 4 to 1 in the reduce unit.
+   * - 9
+     - decide
+     - Limit compare, release rule (OR of the lanes' P > 0 flags, pipelined) and reason. The accept bit is registered
+       and copied into each lane.
+   * - 10
+     - commit
+     - On accept, write port 2 writes V' (carried from cycle 5) into the entry, which turns dirty. The decision word
+       enters the output stage.
+   * - 11
+     - out
+     - ``dec_valid`` and ``dec_data`` are driven from the output register.
+
+The multiply is outside the account loop, so it gets two stages. The max tree is split by lane quad, so only four
+22-bit values travel to the reduce unit in the centre.
+
+The account loop closes from the commit of one order (its cycle 10) to the add stage of the next order on the same
+account (that order's cycle 5). Transfers on one account are therefore at least six cycles apart, and an order
+transferred six cycles after its predecessor reads the committed vector from the file at its add stage. This is the only
+bypass. The requirements allow this spacing and put the bypass select and the scenario add in one cycle. The latency,
+the rates and the wait before the transfer, as the ports see them, are given in the Smew-PRC interface specification,
+section Latency and throughput.
+
+Stage budgets at SS are 914 - 27 = 887 ps after setup uncertainty, less roughly 40 ps for the 5% derates. The add stage
+(8:1 entry select, 22-bit add, saturation) and max1 were estimated at about 860 ps in LVT. For that reason the select
+and accept flops are copied into each lane, max1 compares in parallel, and these paths are the first to get SLVT cells.
+The memory stage starts with 218 ps of clock to output, 240 ps with the 10% derate of a typical-only view. No issue
+decision lies in front of a macro pin, because addresses come from the input register and enables from registered
+schedule state.
+
+
+Check before transfer
+=====================
+
+``ord_ready`` is a flop. It is low in the cycle after a transfer. After any other cycle it is loaded with ``ord_valid``
+and the result of the check, which runs on the order on ``ord_data``. The upstream holds that order until it is
+transferred, so the order checked is the order transferred in the next cycle. The check passes when all of these hold:
+
+a. Decision slots. Fewer than eight orders are transferred and not yet handed out at the decision port.
+b. Account spacing. If a file entry holds the account, its age is at least 5, so the coming transfer is at least six
+   cycles after the last one on that account. Age counts the cycles since the entry's last transfer. It is 1 in the
+   cycle after that transfer and saturates at 15.
+c. File space. If no entry holds the account, some entry is free, or idle and clean.
+d. Register hold. No account-row register access to this account is in progress.
+
+Beside ``ord_ready`` the check registers the hit, the entry index (the hit entry, otherwise the lowest-index entry
+that can be allocated), the bank-read flag (a miss) and the bank. At the transfer the file writes tag, valid and age 1
+into that entry at the end of the cycle, so the check in the next cycle already sees it.
+
+The check sits before the transfer because of the latency limit. The requirements allow 12 cycles from order to
+decision, and allow two orders on one account to issue six cycles apart. If an order waited after its transfer, the
+second of two orders on one account sent back to back would be transferred two cycles after the first, issue six
+cycles after it, and be decided 15 cycles after its transfer. With the check in front, all waiting happens while the
+upstream still holds the order, and a transferred order always issues in the next cycle. The cost is one cycle for an
+order that arrives on idle pins, since it is checked before ``ord_ready`` rises.
+
+The check's path starts at the pins and has 914 - 366 - 27 = 521 ps before derates. It holds a 9-bit compare against
+eight tags, the age and state tests and the ready flop.
+
+
+In-flight account file
+======================
+
+The file has eight entries. The control (``prc_issue``) keeps, for each entry, valid, the account tag (9 bits), age (4
+bits), dirty, the limit (22 bits) and the tier (6 bits). Each lane keeps, in its ``prc_file_slice``, one 22-bit vector
+slice per entry, in flops without reset, clock gated per entry. An entry thus holds the whole bank row, so a write-back
+writes all 384 bits in one cycle. The macros have no write mask. The slices sit in the lanes beside the adders, so that
+each net from read port 1 to a lane adder stays under the specification's 50 um limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - port
+     - use
+     - cycle
+     - data
+   * - write 1
+     - fill
+     - cycle 3 of an order that missed
+     - bank row into the newly allocated entry
+   * - write 2
+     - commit
+     - cycle 10 of an accepted order
+     - V' into the order's entry
+   * - read 1
+     - add
+     - cycle 5 of each order
+     - the entry's vector to the lane adders
+   * - read 2
+     - write-back
+     - the cycle the write-back scheduler picks
+     - the whole row to the bank
+
+Entry states
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - state
+     - condition
+     - meaning
+   * - free
+     - valid = 0
+     - holds no account and can be allocated
+   * - busy
+     - valid, age <= 10
+     - orders on the account are in flight, so the entry cannot be reused
+   * - idle
+     - valid, age >= 11
+     - no order in flight. A new order on the account matches it. It can be reused for another account only when clean.
+   * - dirty (flag)
+     - valid, with a commit newer than the bank
+     - set by a commit, cleared by the write-back that carries it
+
+The entry moves between these states as follows:
+
+- At a transfer, a hit sets the entry's age to 1. A miss takes the lowest-index entry that is free, or idle and clean,
+  writes the account tag, sets valid and age 1, and clears dirty.
+- The age counts up by one each cycle. A busy entry becomes idle 11 cycles after its last transfer, one cycle after that
+  order's commit.
+- A commit sets dirty. A write-back clears it, unless a commit to the same entry lands in the same cycle.
+- An account-row register access frees its account's entry once that entry is idle and clean.
+- A core reset frees all entries without write-back.
+
+Because an entry is reused only when idle and clean, the bank is not read for a row that the file holds, and a miss
+always reads the latest row.
+
+Write-back
+----------
+
+A commit is written back in a free bank cycle even while its entry stays busy, so that a core reset loses only
+recent commits.
+
+- In cycle w-1 the control picks one dirty entry whose bank is free in cycle w. A bank is free in w when it has no
+  issue read in w and no register operation is chosen for it in w. An issue read in w belongs to the order transferred
+  in w-1, so ``ord_ready`` and the registered bank-read flag and bank already tell it in w-1.
+- Among those entries the control picks the one whose oldest commit not yet in the bank is oldest. A tie goes to the
+  lower index.
+- In cycle w read port 2 delivers the row (the vector from the lanes, limit at [373:352], tier at [379:374], zeros at
+  [383:380]) to bank ``account[0]`` at row ``account[8:1]``.
+- Read port 2 is a single port, so there is at most one write-back per cycle over both banks.
+
+Every commit reaches its bank within 32 cycles of its commit cycle. At most eight entries are dirty, so with the
+oldest-first pick at most seven write-backs can go ahead of a commit. Its bank is free at least once in two cycles, and
+one register access takes at most two of those cycles (the read and the write of its row), while the next access is
+tens of cycles away because of the clock crossing. So the eight write-backs fit in the first 20 cycles after the
+commit, and 32 cycles leaves margin. A lowest-index pick would give no bound. In a sustained stream of misses on one
+bank, each free cycle of that bank then goes to the lower-index entry committed two cycles before, and a higher-index
+dirty entry waits for as long as the stream lasts.
+
+Bank port schedule
+------------------
+
+Each bank sees three kinds of operation: issue reads (cycle 1 of an order that missed), write-backs, and register
+operations (the read and the write of an account row). Issue reads go first. Write-backs and register operations take
+the other cycles and alternate when both wait, so whichever did not go last goes.
+
+No bank read is repeated, because each bank read belongs to a transferred order. Transfers are at least two cycles
+apart, so each bank has a free cycle at least every second cycle. The risk arrays are read in cycle 1 and the credit
+table in cycle 3 of each order, so they too are free at least once in two cycles. A register operation on any macro
+therefore takes the next free cycle of that macro and does not need to hold the order port.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - resource
+     - requests
+     - outcome and order
+   * - one file entry
+     - commit of one order, add-stage read of the next order on the account
+     - They cannot fall in one cycle. The next order reads at least one cycle after the commit and sees it.
+   * - one file entry
+     - commit and write-back in one cycle
+     - The write-back carries the row before the commit. Dirty stays set, and a later write-back carries the commit.
+   * - one file entry
+     - fill against commit or write-back
+     - They cannot meet. A fill goes only to an entry just allocated, which was free, or idle and clean.
+   * - one bank row
+     - issue read and write-back of the same account
+     - They cannot meet. A row is read only when no entry holds the account, and an entry is given up only after its
+       last write-back has landed.
+   * - one bank row
+     - register access and orders on the account
+     - Ordered by the register hold. Orders transferred up to the cycle after the take go first. Later ones read the
+       row after the register write has landed.
+   * - one bank
+     - issue read, write-back and register operation on different rows
+     - Issue read first. Write-back and register operation alternate.
+   * - one risk or credit row
+     - register write and order reads
+     - The word changes in one cycle. An order reading the row (cycle 1 for risk, cycle 3 for credit) after that cycle
+       uses the new word, and one reading before uses the old. Each field changes whole, but a row changes one word at
+       a time.
+   * - one counter
+     - count and clear in one cycle
+     - The clear wins, and the event is not counted.
+   * - one counter
+     - count and read
+     - The read returns the value in the cycle the core takes the request, before that cycle's count.
+
+The port-visible form of these outcomes is given in the Smew-PRC interface specification, section Where requests meet.
+
+
+Register port
+=============
+
+Handshake
+---------
+
+``cfg_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. The cfg side (``prc_cfg_port``) and the core side
+(``prc_cfg_core``) are linked by a 4-phase handshake. The request level ``xreq`` goes from cfg to core, and the
+``busy`` and ``done`` levels go from core to cfg, each through a two-flop synchronizer (``prc_sync``). Address, write
+data and the write bit cross in holding registers of the cfg side, and read data in a holding register of the core
+side. Each holding register is stable for as long as the other side may read it, so it crosses as qualified data.
+
+The cfg side has three states:
+
+- IDLE. On ``cfg_req`` with ``busy_sync`` low, it latches ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
+  ``xreq``.
+- REQ. When ``done_sync`` rises, it captures the read data, raises ``cfg_ack`` for one cycle with ``cfg_rdata`` and
+  lowers ``xreq``.
+- WAIT. When ``busy_sync`` reads low, it returns to IDLE.
+
+The core side takes a request on a rising ``xreq_sync`` while it is idle. It latches address, data and the write bit,
+sets ``busy``, performs the access, then sets ``done`` and holds the read data. When ``xreq_sync`` is low again it
+clears ``busy`` and ``done``.
+
+Reset values make the handshake safe across independent resets. ``xreq`` and the core's ``xreq_sync`` reset to 0, and
+the core's ``busy`` and ``done`` to 0. In the cfg domain the ``busy`` synchronizer resets to 1 and the ``done``
+synchronizer to 0, and the cfg side leaves reset in WAIT. After a cfg reset the cfg side therefore takes nothing new
+until the core's idle level has crossed, so it cannot mistake the done of an older request for that of the new one.
+After a core reset a request that is still raised shows as a new rising edge and is taken again.
+
+Performing an access
+--------------------
+
+- Registers at 0x0000 to 0x0007 take one core cycle. A counter read captures the counter in the take cycle.
+- A risk or credit word is a read-modify-write of the whole macro row (192 bits over three risk parts, 256 bits of
+  credit). The row is read in a free cycle of that table into a 384-bit holding register kept for register accesses, not
+  the register that orders use, merged with the word, and written in a later free cycle. A word read reads the row in a
+  free cycle.
+- An account word is the same read-modify-write on the bank, ordered against orders on that account as below.
+
+An account-row access runs in four steps:
+
+1. From the take the access holds orders on its account (check d). The hold acts on the check from the cycle after
+   the take, so an order on the account may still be transferred in that cycle.
+2. From the cycle after the take, the access waits until the account has no busy or dirty entry and no order on it is
+   transferred in that cycle. This includes the order transferred in the cycle after the take.
+3. It frees the account's entry, if there is one (it is now idle and clean), reads the bank row in a free bank cycle,
+   merges the word and writes the row in a later free bank cycle.
+4. The hold ends when the write has landed, or for a read when the read data is captured. The next order on the account
+   misses and reads the new row.
+
+The wait in step 2 ends because the hold stops new orders on the account. The last one goes idle 11 cycles after its
+transfer, and its commit is in the bank within 32 cycles. Starting the access in the take cycle itself would race with
+an order checked before the hold and transferred in the cycle after the take, whose write-back would then erase the
+register write.
+
+Counters
+--------
+
+Five 32-bit counters in ``core_clk`` (orders, accepts, rejects, cancels and check stall cycles) count and wrap. An order
+counts in its transfer cycle, and its decision in its commit cycle. A read copies the counter into the read-data holding
+register in the take cycle. The definitions are in the Smew-PRC interface specification, section Counters.
+
+Crossing constraints
+--------------------
+
+``xreq``, ``busy``, ``done`` and both resets cross through synchronizers. The holding registers cross as qualified
+data, enabled from a synchronized signal of the receiving domain. Each crossing path is bounded by ``set_max_delay``
+of 914 ps, ignoring clock latency, with its hold check false. The qualifying level reaches the receiving side's logic
+at least two receiving-clock edges after the data was launched, and one core_clk period lies well inside that in both
+directions.
+
+
+Resets
+======
+
+Each domain has a two-flop reset synchronizer (``prc_reset_sync``) on its raw reset, and each flop with a reset uses
+its output synchronously. Data-path flops (lane vectors, pipeline data, holding registers) have no reset. The clocks run
+through reset, and macro contents survive both resets.
+
+Core reset alone
+   The pipeline, the file (valid, dirty, age), the decision queue and output, and the counters clear, without
+   write-back. Orders in flight are lost with their decisions. Commits not yet written back are lost too, and these can
+   only be commits of the last 32 cycles before the reset. Each bank row holds the account after some prefix of its
+   accepted orders, because a write-back writes the whole row in one cycle. ``busy`` and ``done`` clear, so a register
+   access in progress is taken again after the reset, and one already performed may be performed a second time.
+
+cfg reset alone
+   ``cfg_ack`` stays low and ``xreq`` drops. The core finishes any request it has taken. A request that the core was
+   taking at that moment takes effect or not, but never in part. The cfg side takes a new request only once
+   ``busy_sync`` reads idle. Orders are unaffected.
+
+Both resets
+   Each domain behaves as above, and the block starts clean apart from the macro contents.
+
+What each reset looks like at the ports, including the first cycle after it, is given in the Smew-PRC interface
+specification, section Resets.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 40
+
+   * - table
+     - rows x bits
+     - macros and wrapper
+     - row layout
+   * - account bank 0 (even accounts) and bank 1 (odd)
+     - 256 x 384 each, row ``account[8:1]``
+     - 3 x fakeram_256x128 per bank, part k holds bits [128k+127:128k], ``prc_sram_256x128`` in ``prc_bank``
+     - V[s] at [22s+21:22s], limit at [373:352], tier at [379:374], [383:380] zero
+   * - risk array
+     - 256 x 192, row ``instrument``
+     - 3 x fakeram_256x64, part k holds bits [64k+63:64k], ``prc_sram_256x64`` in ``prc_risk_array``
+     - L[s] at [12s+11:12s]
+   * - spread credit
+     - 64 x 256, row ``tier``
+     - 1 x fakeram7_64x256, ``prc_sram_64x256`` in ``prc_credit_table``
+     - C[s] at [16s+15:16s]
+
+All are single-port with synchronous read and no write mask. The kit gives abstract views and a typical Liberty only
+(218 ps clock to output, 50 ps setup), so the figures that rest on them are estimates. The kit's model of
+fakeram7_64x256 is an empty stub, and a behavioural model of ours in views/ stands in for it.
+
+Bank part 0 holds V[0] to V[4] and the low 18 bits of V[5]. Part 1 holds the high 4 bits of V[5], V[6] to V[10] and the
+low 14 bits of V[11]. Part 2 holds the high 8 bits of V[11], V[12] to V[15], the limit and the tier. The lanes are
+placed by this split.
+
+For IR analysis at full read rate the macros draw 3.0 mW per 256x128, 1.8 mW per 256x64 and 2.2 mW for the 64x256,
+25.6 mW in all.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - mode
+     - core_clk
+     - cfg_clk
+     - settings
+   * - func
+     - 914 ps, uncertainty 27 ps setup, 8 ps hold
+     - 10 ns, uncertainty 300 ps setup, 8 ps hold
+     - clocks asynchronous, ``scan_en`` = 0 by case analysis
+   * - shift
+     - 10 ns, 300 ps setup, 8 ps hold
+     - 10 ns, 300 ps setup, 8 ps hold
+     - ``scan_en`` = 1 by case analysis
+
+``core_clk`` is seven times the 156.25 MHz Ethernet reference and comes from the chip PLL. Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF, with extracted parasitics. Each corner carries derates of 5%, early and late, on
+cells and nets, and 10% on the SRAM instances, which have only a typical view. Port budgets count from the mean clock
+arrival at the block's registers. The two clocks are not timed against each other, and each crossing and reset
+input keeps the 914 ps bound of section Register port.
+
+In shift mode the case analysis holds the clock gates' SE at 1. OpenSTA then passes no clock edge through them, so the
+flow's timing leaves the gated registers out in that mode. Sign-off times them.
+
+
+Scan
+====
+
+- All flops become scan flops (SDFH cells, synchronous reset, no asynchronous pins). Synthesis maps flops only to
+  cells with a scan equivalent, so DFFHQx4 is barred.
+- Sixteen chains are stitched by location after global placement. Chains 0 to 14 hold the core_clk flops and are
+  balanced in length. Chain 15 holds the cfg_clk flops. No chain crosses a domain.
+- No chain ends on a synchronizer's first stage, so a first stage does not drive a ``scan_out`` port and feeds only its
+  second stage in functional mode.
+- The SRAMs are outside the chains. Clock gates pass the clock during shift because SE is ``scan_en``.
+- The scan ports are declared in the RTL, with ``scan_out`` tied low until insertion. Equivalence compares the scanned
+  netlist with ``scan_en`` held at 0.
+- A shift simulation of ours passes a pattern through each chain.
+
+
+Clock gating
+============
+
+``prc_clock_gate`` wraps ICGx1_ASAP7_75t_R (pins CLK, ENA, SE, GCLK), with SE on ``scan_en``.
+
+- File: one gate per entry per lane, 128 in all, each clocking one entry's 22-bit slice in one lane. It is enabled for
+  a fill or a commit to that entry. The enables come from flops (the entry index carried down the pipeline and the
+  lane's copy of the accept bit).
+- Banks: one gate per bank, clocking its three macros. It is enabled in a cycle with an issue read, a write-back or a
+  register operation on that bank, the same condition that drives the macros' chip enable.
+- The risk and credit macros and all other flops are not gated.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle with width:height = 1.4:1. Starting utilization is 54%, counted as standard cells plus macros
+over the core area. The macros take 6 x 16.72 x 84.0 + 3 x 16.72 x 42.0 + 33.25 x 46.8 = 12,090 um\ :sup:`2`, so:
+
+.. code-block:: text
+
+   core area   A = (A_cells + 12,090 um2) / 0.54
+   core width  = sqrt(1.4 x A)
+   core height = core width / 1.4
+
+The outline is fixed from the standard-cell area of the first full synthesis.
+
+The die extends the core by 2 um on each side for pin access and row ends.
+
+The north band needs at least 200.3 um of width: the credit macro (33.25 um), a channel of at least 10 um, three bank
+pairs of 2 x 16.72 + 10 = 43.44 um, a second channel of at least 10 um and the risk column (16.72 um). At 1.4:1 that
+width needs a core of 28,660 um\ :sup:`2`, which the utilization gives for any cell area above about 3,400
+um\ :sup:`2`. The planned 50,000 cells come to well above that, so the utilization sets the outline and the band takes
+the spare width in its two outer channels. The core is then at least 143 um high, which leaves at least 59 um under the
+84 um band for lanes and control, and at least 17 um under the 126 um risk column for the decision queue.
+
+Macro placement
+---------------
+
+.. code-block:: text
+
+   north
+   +---------+---+------+-----+------+------+-----+------+------+-----+------+---+----------+
+   |  credit |   | B0.0 |     | B1.0 | B0.1 |     | B1.1 | B0.2 |     | B1.2 |   |   RA0    |
+   |   (MY)  | C | (MY) | ch0 | (R0) | (MY) | ch1 | (R0) | (MY) | ch2 | (R0) | R |   (R0)   |
+   +---------+   |      |     |      |      |     |      |      |     |      |   +----------+
+   |   cfg   |   |      |     |      |      |     |      |      |     |      |   | RA1 (R0) |
+   |   port  +---+------+-----+------+------+-----+------+------+-----+------+---+----------+
+   |  logic  |           lanes 0..5      lanes 6..11      lanes 12..15           |   RA2    |
+   |         |                    file slices inside the lanes                   |   (R0)   |
+   |         |                 issue, reduce and decide (centre)                 +----------+
+   |         | input register                                               decision queue |
+   +---------+------------------------------------------------------------------------------+
+   west pins     south pins: ord[0..63] ord_valid ord_ready | dec[0..63] dec_valid dec_ready
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40 28
+
+   * - macro
+     - orientation
+     - place
+     - pins face
+   * - credit (fakeram7_64x256)
+     - MY
+     - north-west corner, against the north and west core edges
+     - east, into channel C
+   * - bank 0 part k (fakeram_256x128)
+     - MY
+     - north band, west side of pair k
+     - east, into channel k
+   * - bank 1 part k (fakeram_256x128)
+     - R0
+     - north band, east side of pair k
+     - west, into channel k
+   * - risk parts 0 to 2 (fakeram_256x64)
+     - R0
+     - stacked down the east edge from the north-east corner
+     - west, parts 0 and 1 into channel R, part 2 into the core
+
+- The three pairs form one block of 130.3 um, in which the backs of neighbouring pairs abut (B1.0 against B0.1, B1.1
+  against B0.2). The block is centred between the credit macro and the risk column, so channels C and R share the spare
+  width and are each at least 10 um.
+- The 2:1 bank select and fill register for a third of the row sit in channel k, between the two parts that hold it.
+- Macros are placed only in R0 and MY, so their M4 pins stay on a vertical edge on the track grid, and on the
+  placement grid.
+- Each macro has a 2 um halo in which no rows are placed. Tap and end cells close the rows at each halo.
+
+A 10 um channel leaves 6 um x 84 um = 504 um\ :sup:`2` of rows between two halos. Channel k holds the 128-bit fill
+register (128 x 0.36 = 47 um\ :sup:`2`), the bank select (about 15 um\ :sup:`2`), and room for up to five BUFx2 hold
+buffers on each of the 2 x 138 macro inputs (101 um\ :sup:`2`), because the kit's SRAM inputs need about 50 ps of hold
+fixing at every corner. That is about a third of the rows. About 270 nets leave the channel at its south end (128 fill
+outputs, 128 write-data bits shared by both banks, address and enables). M3, M5 and M7 give about 64 vertical tracks
+per um, so 10 um carries them with room for the power straps. Channel C holds the 256-bit credit register (93
+um\ :sup:`2`) and hold buffers for 264 inputs (96 um\ :sup:`2`). Channel R holds the registers of risk parts 0 and 1.
+
+Standard-cell placement
+-----------------------
+
+- Lanes 0 to 15 lie west to east in scenario order, each under the pair whose part holds most of its scenario (lanes 0
+  to 5 under pair 0, 6 to 11 under pair 1, 12 to 15 under pair 2). Each lane is kept to a region by instance name and
+  contains its file slice, adders, credit add and commit select. The forwarding nets stay inside the lane, and a
+  script of ours measures them against the 50 um limit.
+- max1 sits inside its quad. Reduce and decide sit in the centre.
+- Issue (check, file control, write-back and bank schedule) sits in the centre just under the band, within about 150
+  um of each macro pin. Address flops are copied toward the risk column if placed timing asks for it.
+- The input register lies along the order pins in the south-west, and the decision queue and output register along the
+  decision pins in the south-east.
+- The register port logic (both sides, the counters and the 384-bit holding register) sits in the west under the credit
+  macro, next to its pins.
+
+Pins
+----
+
+- South edge, on M5, in this order from west to east: ``ord_data[0]`` to ``ord_data[63]``, ``ord_valid``, ``ord_ready``,
+  ``dec_data[0]`` to ``dec_data[63]``, ``dec_valid``, ``dec_ready``. This is the neighbours' shared-channel order. The
+  order group is spread evenly over the west half and the decision group over the east half, on the M5 track grid, at a
+  pitch of about 1.5 um at the minimum width.
+- West edge, on M4, south to north: ``scan_out[0]`` to ``scan_out[15]``, ``scan_in[0]`` to ``scan_in[15]``,
+  ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr[0]``
+  to ``cfg_addr[15]``, ``cfg_wdata[0]`` to ``cfg_wdata[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to ``cfg_rdata[31]``. The
+  120 pins are spread evenly from the south-west corner up to the credit macro's halo, at a pitch of about 0.8 um. The
+  register port comes last, so it lies next to its logic under the credit macro.
+- The north and east edges carry no pins.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 18 40
+
+   * - layer
+     - direction
+     - width
+     - pitch per net
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rails on all rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - straps, also across the macros onto their M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.288 um
+     - 10.8 um
+     - straps
+   * - M8
+     - horizontal
+     - 0.96 um
+     - 10.8 um
+     - mesh
+   * - M9
+     - vertical
+     - 0.96 um
+     - 10.8 um
+     - mesh, the block's VDD and VSS pins
+
+Signals stay on M1 to M7, and M8 and M9 carry power only. The macros block M1 to M4 and have their supply pins on M4, so
+rows and rails stop at their halos and the M5 straps reach them through V4. Via arrays from M6 upwards get a cut pitch
+that meets the kit's via spacing, because the tool's default arrays break it.
+
+The requirements allow 3% of static drop per rail. The drops of the levels add, so we share that budget with the level
+above. We take 1% (7 mV at 0.7 V) from the block's M9 pins to any cell, and leave 2% to the chip grid, which carries
+four instances' current from the bumps. We size the grid for 200 mA per rail spread over the smallest core that the
+band allows (28,660 um\ :sup:`2`), an upper planning figure well above the macros' 25.6 mW plus the logic. Each
+layer's worst point, with the sheet resistances of the kit's RC table, gives 0.4 mV on the rails, 0.5 mV on M5, 0.7
+mV on M6, 1.5 mV on M7 and 0.4 mV on M8, 3.5 mV in all (0.5%). Vias and uneven current are left out of that
+estimate. Sign-off computes the drop from the workload run's power.
+
+Clock tree
+----------
+
+- ``core_clk`` enters on the west edge and drives one tree to the registers, the 130 clock gates and the ten macro clock
+  pins.
+- The macros hang on the register tree. Their clock pins are taken off the net before tree synthesis and joined after
+  it to leaf buffers beside the registers that capture their outputs. The tree builder would otherwise give the macros a
+  separate tree, offset from the flops, and hold repair would pay for the offset. The bank macros hang on their
+  bank's gated branch, which is balanced against the fill registers in the channels.
+- Clock gates are tree nodes placed next to their sinks. Gated and ungated sinks are balanced together, so a gate's
+  delay does not show as skew.
+- Clock wires are estimated with M5's resistance and capacitance (19.3 ohm/um and 0.17 fF/um) instead of the
+  platform's clock average of 51.4 ohm/um, because the tree is routed on M5 and M6.
+- Targets at SS are a skew of at most 50 ps over all core_clk registers and port registers within 30 ps of their mean
+  arrival. Clock-pin slew stays at or under 60 ps at the typical corner. A script of ours reports skew and insertion
+  delay.
+- ``cfg_clk`` drives a small tree for the cfg-side flops, near its pin in the west.
+- Both trees serve shift mode unchanged at 10 ns.
+
+Threshold voltages
+------------------
+
+- LVT is the default. Synthesis maps to LVT first, so flops, clock gates and clock buffers are LVT.
+- SLVT goes only where timing repair needs it, the add and max1 stages first. It stays at or under 35% of cells, which
+  a script of ours counts in the final netlist.
+- No other threshold voltage is used.
+
+
+Sizing parameter
+================
+
+``LANES`` in ``prc_pkg`` sets the number of scenario lanes. We chose 16. The requirements accept 8 to 16, and at 8 each
+order would take the grid in two beats and both rates would halve. The 8-lane variant is not built, synthesized or
+tested. Only the 16-lane design exists.
+
+
+Protocol models
+===============
+
+The register-port handshake and the file pipeline are model-checked in Murphi by ``make model``, which runs outside CI.
+The handshake model holds the cfg side, the core side, the synchronizers and both resets at any time, and treats a
+message that a state does not expect as an error. The pipeline model follows the file cycle by cycle, with the check,
+the entry states, write-back, the bank port schedule and account-row register accesses, and only the stalls and
+bypasses stated here. Both check ownership, data, order and deadlock.
+
+The models' results, and what each leaves out, are recorded here once both have run.
