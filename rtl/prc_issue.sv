@@ -133,7 +133,10 @@ module prc_issue
   logic                               writeback_active_q;
   logic [2:0]                         writeback_entry_q;
   logic [1:0]                         last_was_writeback;
-  logic [2:0]                         writeback_next;    // round-robin start, so no dirty entry waits behind newer commits
+  logic [ENTRIES-1:0][4:0]            dirty_age;         // cycles since the oldest commit not yet in the bank
+  logic [3:0][ENTRIES-1:0]            pick_valid;
+  logic [3:0][ENTRIES-1:0][4:0]       pick_age;
+  logic [3:0][ENTRIES-1:0][2:0]       pick_entry;
 
   // REGISTER ACCESS TO AN ACCOUNT
   logic [ENTRIES-1:0]                 hold_match;
@@ -274,6 +277,7 @@ module prc_issue
       entry_valid <= '0;
       entry_dirty <= '0;
       entry_age <= '0;
+      dirty_age <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (entry_age[e] != 4'd15) begin
@@ -291,6 +295,11 @@ module prc_issue
         if (transfer && checked_entry == 3'(e)) begin
           entry_valid[e] <= 1'b1;
           entry_age[e] <= 4'd1;
+        end
+        if (writeback_active_q && writeback_entry_q == 3'(e)) begin
+          dirty_age[e] <= '0;
+        end else if (entry_dirty[e] && dirty_age[e] != 5'd31) begin
+          dirty_age[e] <= dirty_age[e] + 5'd1;
         end
       end
     end
@@ -354,12 +363,32 @@ module prc_issue
       writeback_candidate[e] = writeback_want[e] && !bank_read_next[entry_account[e][0]]
                                && !bank_register_go[entry_account[e][0]];
     end
-    writeback_pick = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (writeback_candidate[3'(writeback_next + 3'(e))]) begin
-        writeback_pick = writeback_next + 3'(e);
+  end
+
+  // Oldest unwritten commit first, as a tree of pairwise choices; a tie goes to the lower index.
+  always_comb begin
+    pick_valid = '0;
+    pick_age = '0;
+    pick_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pick_valid[0][e] = writeback_candidate[e];
+      pick_age[0][e] = dirty_age[e];
+      pick_entry[0][e] = 3'(e);
+    end
+    for (int level = 1; level <= 3; level++) begin
+      for (int e = 0; e < (ENTRIES >> level); e++) begin
+        if (pick_valid[level-1][2*e] && (!pick_valid[level-1][2*e+1] || pick_age[level-1][2*e] >= pick_age[level-1][2*e+1])) begin
+          pick_valid[level][e] = 1'b1;
+          pick_age[level][e] = pick_age[level-1][2*e];
+          pick_entry[level][e] = pick_entry[level-1][2*e];
+        end else begin
+          pick_valid[level][e] = pick_valid[level-1][2*e+1];
+          pick_age[level][e] = pick_age[level-1][2*e+1];
+          pick_entry[level][e] = pick_entry[level-1][2*e+1];
+        end
       end
     end
+    writeback_pick = pick_entry[3][0];
   end
 
   assign writeback_go = |writeback_candidate;
@@ -369,16 +398,12 @@ module prc_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_active_q <= 1'b0;
-      writeback_next <= '0;
       last_was_writeback <= '0;
       bank_enable <= '0;
       bank_write <= '0;
       bank_from_register <= '0;
     end else begin
       writeback_active_q <= writeback_go;
-      if (writeback_go) begin
-        writeback_next <= writeback_pick + 3'd1;
-      end
       for (int b = 0; b < 2; b++) begin
         bank_enable[b] <= bank_read_next[b] || bank_register_go[b] || (writeback_go && writeback_bank == 1'(b));
         bank_write[b] <= (bank_register_go[b] && bank_request_write) || (writeback_go && writeback_bank == 1'(b));
