@@ -348,10 +348,12 @@ module prc_issue
     end
   end
 
-  // Register operations and write-backs take turns on a bank when both wait.
+  // Register operations and write-backs take turns on a bank when both wait. A register read also keeps
+  // clear of an issue read on the other bank, because both banks share the fill registers.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_register_go[b] = bank_request && bank_request_account[0] == 1'(b) && !bank_read_next[b]
+                            && (bank_request_write || !(|bank_read_next))
                             && (!bank_writeback_want[b] || last_was_writeback[b]);
     end
   end
@@ -484,6 +486,6 @@ module prc_issue
   assign count_accept = decided && accept;
   assign count_reject = decided && !accept;
   assign count_cancel = decided && stage_cancel[10];
-  assign count_stall = ord_valid && !ready_q && !check_ok;
+  assign count_stall = ord_valid && !ready_q && !stage_valid[1] && !check_ok;
 
 endmodule
