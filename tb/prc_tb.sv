@@ -1,0 +1,1958 @@
+module prc_tb;
+  import prc_model::*;
+
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  // CLOCKS AND RESETS
+  real core_period_ns = 0.914;
+  real core_drive_delay = 0.2285;
+  localparam real CFG_HALF_PERIOD_NS = 5.0;
+  localparam real CFG_PHASE_NS = 3.2171;            // keeps cfg_clk edges off the core_clk grid
+  localparam real CFG_DRIVE_DELAY_NS = 2.5;
+
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  // PORTS
+  logic [63:0] ord_data = '0;
+  logic ord_valid = 1'b0;
+  wire ord_ready;
+  wire [63:0] dec_data;
+  wire dec_valid;
+  logic dec_ready = 1'b1;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  smew_prc dut (
+    .core_clk (core_clk),
+    .cfg_clk (cfg_clk),
+    .core_rst_n (core_rst_n),
+    .cfg_rst_n (cfg_rst_n),
+    .ord_data (ord_data),
+    .ord_valid (ord_valid),
+    .ord_ready (ord_ready),
+    .dec_data (dec_data),
+    .dec_valid (dec_valid),
+    .dec_ready (dec_ready),
+    .cfg_req (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.914;
+    core_drive_delay = core_period_ns / 4.0;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(CFG_PHASE_NS);
+    forever begin
+      #(CFG_HALF_PERIOD_NS);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // RUN CONTROL
+  string test_name = "workload";
+  int seed = 1;
+  int error_count = 0;
+  string first_error = "";
+  longint core_cycle = 0;
+  longint cfg_cycle = 0;
+  bit monitor_on = 1'b0;
+  bit strict_latency = 1'b1;                      // dec_ready held high, so every decision takes exactly 11 cycles
+  bit run_finished = 1'b0;
+  real watchdog_ns = 200000.0;
+  int trace_account = -1;                         // prints every event on one account
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= 25)
+      $display("ERROR cycle %0d time %0.3f ns: %s", core_cycle, $realtime, message);
+    if (first_error == "")
+      first_error = message;
+  endfunction
+
+  // SCOREBOARD STATE
+  typedef struct {
+    order_t order;
+    longint transfer_cycle;
+    decision_t expected;
+    bit race;
+  } expectation_t;
+
+  typedef struct {
+    int account;
+    longint commit_cycle;
+    account_row_t row_before;
+    account_row_t row_after;
+  } commit_record_t;
+
+  expectation_t expectations[$];
+  commit_record_t commit_log[$];
+
+  int orders_transferred = 0;
+  int decisions_checked = 0;
+  int decisions_accepted = 0;
+  int decisions_released = 0;
+  int decisions_rejected = 0;
+  int register_accesses = 0;
+  int outstanding = 0;
+  int max_latency = 0;
+  longint last_transfer_cycle [ACCOUNTS];
+  longint last_any_transfer_cycle = -1;
+
+  // Counter events: early at the first cycle in which the design may count, late at the last.
+  longint events_early [COUNTERS];
+  longint events_late [COUNTERS];
+  longint base_low [COUNTERS];                    // early events up to the end of the last clear or reset
+  longint base_high [COUNTERS];                   // late events up to the start of the last clear or reset
+
+  // Race bookkeeping, filled by the monitor for orders on the race account
+  bit race_active = 1'b0;
+  int race_account = -1;
+  int race_transfers = 0;
+  longint race_transfer_cycle = -1;
+  bit race_observed_valid = 1'b0;
+  decision_t race_observed;
+
+  // Core reset bookkeeping
+  longint core_fall_cycle = -1000;
+  longint core_rise_cycle = -1000;
+  real core_fall_time = -1.0;
+  bit core_in_reset = 1'b1;
+
+  longint cfg_fall_cycle = -1000;
+  longint cfg_rise_cycle = -1000;
+  bit cfg_in_reset = 1'b1;
+
+  // Register access seen from the core side, for counter bounds and race windows
+  bit request_open = 1'b0;
+  longint request_seen_cycle = 0;
+  longint ack_seen_cycle = 0;
+  int ack_snapshot_delay = 0;
+  longint request_low [COUNTERS];
+  longint ack_high [COUNTERS];
+
+  // RANDOM NUMBERS
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic longint unsigned next_random();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return random_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    longint unsigned span;
+    span = longint'(high) - longint'(low) + 1;
+    return low + int'((next_random() >> 20) % span);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // ORDER DRIVER
+  typedef enum int {SOURCE_IDLE, SOURCE_QUEUE, SOURCE_GENERATOR} source_t;
+
+  source_t order_source = SOURCE_IDLE;
+  order_t order_queue[$];
+  int order_gaps[$];
+  bit inject_pending = 1'b0;
+  order_t inject_order;
+  longint inject_cycle = 0;
+  bit order_taken = 1'b0;                         // set by the monitor in the transfer cycle
+  order_t presented;
+  int idle_countdown = 0;
+  int tag_counter = 0;
+
+  // Generator settings
+  int account_pool[$];
+  int instrument_pool[$];
+  int avoid_recent = 0;                           // no account repeats within this many generated orders
+  int recent_accounts[$];
+  int focus_account = -1;
+  int focus_percent = 0;
+  int gap_percent = 0;
+  int gap_max = 0;
+  int extreme_percent = 5;
+  int generator_budget = 0;
+  bit blocked_accounts [int];
+  bit blocked_instruments [int];
+  bit blocked_tiers [int];
+
+  function automatic bit order_touches_blocked(order_t order);
+    if (blocked_accounts.exists(int'(order.account)))
+      return 1'b1;
+    if (blocked_instruments.exists(int'(order.instrument)))
+      return 1'b1;
+    if (blocked_tiers.exists(int'(account_table[order.account].tier)))
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic signed [11:0] pick_quantity();
+    int roll;
+    roll = random_range(0, 99);
+    if (roll < extreme_percent) begin
+      case (random_range(0, 3))
+        0: return 12'sh7FF;
+        1: return -12'sh800;
+        2: return -12'sd1;
+        default: return 12'sd0;
+      endcase
+    end
+    if (roll < 60)
+      return 12'(random_range(1, 120));
+    return 12'(-random_range(1, 120));
+  endfunction
+
+  function automatic order_t make_order(int account, int instrument, logic signed [11:0] quantity);
+    order_t order;
+    tag_counter++;
+    order.account = 9'(account);
+    order.instrument = 8'(instrument);
+    order.quantity = quantity;
+    order.tag = {8'(random_range(0, 255)), 24'(tag_counter)};
+    order.flags = 3'(random_range(0, 7));
+    return order;
+  endfunction
+
+  function automatic bit account_allowed(int account);
+    if (blocked_accounts.exists(account))
+      return 1'b0;
+    if (blocked_tiers.exists(int'(account_table[account].tier)))
+      return 1'b0;
+    foreach (recent_accounts[i])
+      if (recent_accounts[i] == account)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit generate_order(output order_t order);
+    int account;
+    int instrument;
+    bit found;
+    if (generator_budget <= 0 || account_pool.size() == 0)
+      return 1'b0;
+
+    found = 1'b0;
+    if (focus_account >= 0 && chance(focus_percent) && account_allowed(focus_account)) begin
+      account = focus_account;
+      found = 1'b1;
+    end
+    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+      account = account_pool[random_range(0, account_pool.size() - 1)];
+      found = account_allowed(account);
+    end
+    if (!found)
+      return 1'b0;
+
+    found = 1'b0;
+    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+      instrument = instrument_pool[random_range(0, instrument_pool.size() - 1)];
+      found = !blocked_instruments.exists(instrument);
+    end
+    if (!found)
+      return 1'b0;
+
+    order = make_order(account, instrument, pick_quantity());
+    generator_budget--;
+    if (avoid_recent > 0) begin
+      recent_accounts.push_back(account);
+      while (recent_accounts.size() > avoid_recent)
+        void'(recent_accounts.pop_front());
+    end
+    if (gap_percent > 0 && chance(gap_percent))
+      idle_countdown = random_range(1, gap_max);
+    return 1'b1;
+  endfunction
+
+  initial begin : order_driver
+    order_t next;
+    forever begin
+      @(posedge core_clk);
+      #(core_drive_delay);
+      if (ord_valid && !order_taken)
+        continue;
+      order_taken = 1'b0;
+      ord_valid = 1'b0;
+      if (inject_pending && core_cycle >= inject_cycle) begin
+        inject_pending = 1'b0;
+        presented = inject_order;
+        ord_data = inject_order;
+        ord_valid = 1'b1;
+      end
+      else if (idle_countdown > 0)
+        idle_countdown--;
+      else if (order_source == SOURCE_QUEUE && order_queue.size() > 0) begin
+        if (order_gaps[0] > 0)
+          order_gaps[0]--;
+        else begin
+          void'(order_gaps.pop_front());
+          presented = order_queue.pop_front();
+          ord_data = presented;
+          ord_valid = 1'b1;
+        end
+      end
+      else if (order_source == SOURCE_GENERATOR && generate_order(next)) begin
+        presented = next;
+        ord_data = next;
+        ord_valid = 1'b1;
+      end
+    end
+  end
+
+  // DECISION READY DRIVER
+  int ready_percent = 100;
+  int ready_burst_permille = 0;
+  int ready_hold_low = 0;
+
+  initial begin : ready_driver
+    forever begin
+      @(posedge core_clk);
+      #(core_drive_delay);
+      if (ready_hold_low > 0) begin
+        ready_hold_low--;
+        dec_ready = 1'b0;
+      end
+      else if (ready_percent >= 100)
+        dec_ready = 1'b1;
+      else begin
+        dec_ready = chance(ready_percent);
+        if (random_range(0, 999) < ready_burst_permille)
+          ready_hold_low = random_range(5, 40);
+      end
+    end
+  end
+
+  // CORE MONITOR
+  // Every port is sampled at the falling edge, half a cycle away from the design's edge and the bench's drive point.
+  bit previous_valid = 1'b0;
+  bit previous_ready = 1'b0;
+  bit previous_transfer = 1'b0;
+  bit previous_transfer_before = 1'b0;
+  bit previous_dec_valid = 1'b0;
+  bit previous_dec_ready = 1'b0;
+  bit previous_handout = 1'b0;
+  logic [63:0] previous_dec_data = '0;
+  longint head_first_seen = 0;
+  int waiting_cycles = 0;
+  int starving_cycles = 0;
+  int fifo_full_cycles = 0;
+
+  function automatic bit in_core_reset_window(longint cycle);
+    if (cycle < core_fall_cycle + 3)
+      return 1'b0;
+    if (core_rst_n === 1'b0)
+      return 1'b1;
+    return cycle <= core_rise_cycle + 1 && core_rise_cycle > core_fall_cycle;
+  endfunction
+
+  function automatic void count_event(int index, bit early, bit late);
+    if (early)
+      events_early[index]++;
+    if (late)
+      events_late[index]++;
+  endfunction
+
+  // Transfers of the measured phase
+  int phase_transfers = 0;
+  longint phase_first_transfer = 0;
+  longint phase_last_transfer = 0;
+
+  function automatic void take_transfer(order_t order);
+    expectation_t expectation;
+    commit_record_t record;
+    account_row_t previous_row;
+
+    if (phase_transfers == 0)
+      phase_first_transfer = core_cycle;
+    phase_last_transfer = core_cycle;
+    phase_transfers++;
+    orders_transferred++;
+    outstanding++;
+    last_any_transfer_cycle = core_cycle;
+    count_event(0, 1'b1, 1'b1);
+    if (outstanding > DECISION_SLOTS)
+      report_error($sformatf("%0d orders in flight, more than the %0d decision slots", outstanding, DECISION_SLOTS));
+    if (last_transfer_cycle[order.account] >= 0 && core_cycle - last_transfer_cycle[order.account] < 6)
+      report_error($sformatf("account %0d transferred %0d cycles after its previous order (at least 6 required)",
+                             order.account, core_cycle - last_transfer_cycle[order.account]));
+    last_transfer_cycle[order.account] = core_cycle;
+
+    if (int'(order.account) == trace_account)
+      $display("TRACE cycle %0d transfer %s", core_cycle, describe_order(order));
+    expectation.order = order;
+    expectation.transfer_cycle = core_cycle;
+    expectation.race = 1'b0;
+    expectation.expected = '0;
+    if (race_active && int'(order.account) == race_account) begin
+      expectation.race = 1'b1;
+      race_transfers++;
+      race_transfer_cycle = core_cycle;
+      count_event(1, 1'b1, 1'b0);
+      count_event(2, 1'b1, 1'b0);
+      count_event(3, order.quantity < 0, 1'b0);
+    end
+    else begin
+      if (!order_known(order))
+        report_error($sformatf("bench: order on account %0d instrument %0d uses a row that was never loaded",
+                               order.account, order.instrument));
+      previous_row = account_table[order.account];
+      expectation.expected = apply_order(order);
+      if (expectation.expected.accept) begin
+        record.account = int'(order.account);
+        record.commit_cycle = core_cycle + 10;
+        record.row_before = previous_row;
+        record.row_after = account_table[order.account];
+        commit_log.push_back(record);
+      end
+      count_event(1, expectation.expected.accept, 1'b0);
+      count_event(2, !expectation.expected.accept, 1'b0);
+      count_event(3, order.quantity < 0, 1'b0);
+    end
+    expectations.push_back(expectation);
+    while (commit_log.size() > 0 && commit_log[0].commit_cycle < core_cycle - 600)
+      void'(commit_log.pop_front());
+  endfunction
+
+  function automatic string describe_order(order_t order);
+    return $sformatf("order 0x%016h (account %0d instrument %0d quantity %0d)", order, order.account, order.instrument,
+                     $signed(order.quantity));
+  endfunction
+
+  function automatic string describe_decision(decision_t decision);
+    return $sformatf("tag 0x%08h accept %0d margin %0d reason %0d flags %0d zero %0d", decision.tag, decision.accept,
+                     $signed(decision.margin), decision.reason, decision.flags, decision.zero);
+  endfunction
+
+  function automatic void take_handout(logic [63:0] seen_word);
+    expectation_t expectation;
+    decision_t seen;
+    int latency;
+
+    seen = seen_word;
+    if (expectations.size() == 0) begin
+      report_error($sformatf("decision 0x%016h handed out with no order in flight", seen_word));
+      return;
+    end
+    expectation = expectations.pop_front();
+    outstanding--;
+    latency = int'(head_first_seen - expectation.transfer_cycle);
+    if (latency > max_latency)
+      max_latency = latency;
+    if (latency < 11 || (strict_latency && latency != 11))
+      report_error($sformatf("order tag 0x%08h: decision shown %0d cycles after its transfer (11 expected)",
+                             expectation.order.tag, latency));
+
+    count_event(1, 1'b0, seen.accept);
+    count_event(2, 1'b0, !seen.accept);
+    count_event(3, 1'b0, expectation.order.quantity < 0);
+    decisions_checked++;
+    if (seen.accept && seen.reason == REASON_RELEASE)
+      decisions_released++;
+    else if (seen.accept)
+      decisions_accepted++;
+    else
+      decisions_rejected++;
+
+    if (expectation.race) begin
+      race_observed = seen;
+      race_observed_valid = 1'b1;
+    end
+    else if (seen !== expectation.expected) begin
+      report_error({$sformatf("decision mismatch for %s transferred in cycle %0d: ", describe_order(expectation.order),
+                              expectation.transfer_cycle),
+                    "expected ", describe_decision(expectation.expected), ", seen ", describe_decision(seen)});
+    end
+  endfunction
+
+  function automatic void flush_after_reset();
+    expectations.delete();
+    outstanding = 0;
+    foreach (last_transfer_cycle[a])
+      last_transfer_cycle[a] = -1;
+    if (race_active)
+      report_error("bench: core reset during a race");
+  endfunction
+
+  always @(negedge core_clk) begin : core_monitor
+    bit transfer;
+    bit handout;
+    bit stall;
+
+    core_cycle++;
+    transfer = ord_valid === 1'b1 && ord_ready === 1'b1;
+    handout = dec_valid === 1'b1 && dec_ready === 1'b1;
+
+    if (monitor_on) begin
+      if ($isunknown({ord_ready, dec_valid}) || (dec_valid === 1'b1 && $isunknown(dec_data)))
+        report_error($sformatf("unknown value on ord_ready %b, dec_valid %b or dec_data", ord_ready, dec_valid));
+
+      // Ports low in core reset
+      if (in_core_reset_window(core_cycle) && (ord_ready !== 1'b0 || dec_valid !== 1'b0))
+        report_error($sformatf("ord_ready %b or dec_valid %b high during core reset (fell in cycle %0d)",
+                               ord_ready, dec_valid, core_fall_cycle));
+
+      // Ready rules
+      if (ord_ready === 1'b1 && previous_transfer)
+        report_error("ord_ready high in the cycle after a transfer");
+      if (ord_ready === 1'b1 && !previous_valid)
+        report_error("ord_ready high although ord_valid was low in the previous cycle");
+
+      // Check stall cycles, known one cycle late
+      stall = previous_valid && !previous_ready && !previous_transfer_before && ord_ready !== 1'b1;
+      count_event(4, stall, stall);
+
+      if (transfer) begin
+        order_taken = 1'b1;
+        take_transfer(order_t'(ord_data));
+      end
+
+      // Decision port
+      if (previous_dec_valid && !previous_dec_ready && (dec_valid !== 1'b1 || dec_data !== previous_dec_data)
+          && !in_core_reset_window(core_cycle) && core_cycle != core_fall_cycle + 3)
+        report_error($sformatf("dec_valid or dec_data changed while dec_ready was low (was 0x%016h, now valid %b data 0x%016h)",
+                               previous_dec_data, dec_valid, dec_data));
+      if (dec_valid === 1'b1 && (!previous_dec_valid || previous_handout))
+        head_first_seen = core_cycle;
+      if (handout)
+        take_handout(dec_data);
+
+      // Liveness
+      if (ord_valid === 1'b1 && !transfer && !core_in_reset)
+        waiting_cycles++;
+      else
+        waiting_cycles = 0;
+      if (waiting_cycles == 3000) begin
+        report_error("ord_ready stayed low for 3000 cycles with an order offered");
+        finish_run();
+      end
+      if (outstanding > 0 && dec_ready === 1'b1 && dec_valid !== 1'b1)
+        starving_cycles++;
+      else
+        starving_cycles = 0;
+      if (starving_cycles == 100) begin
+        report_error($sformatf("%0d orders in flight but no decision for 100 cycles with dec_ready high", outstanding));
+        finish_run();
+      end
+      if (outstanding == DECISION_SLOTS)
+        fifo_full_cycles++;
+
+      // Register access seen from the core
+      if (cfg_req !== 1'b1)
+        request_open = 1'b0;
+      else if (!request_open && cfg_ack !== 1'b1) begin
+        request_open = 1'b1;
+        request_seen_cycle = core_cycle;
+        request_low = events_late;
+      end
+      if (request_open && cfg_ack === 1'b1) begin
+        request_open = 1'b0;
+        ack_seen_cycle = core_cycle;
+        ack_snapshot_delay = 2;
+      end
+      else if (ack_snapshot_delay > 0) begin
+        ack_snapshot_delay--;
+        if (ack_snapshot_delay == 0)
+          ack_high = events_early;
+      end
+    end
+
+    // Core reset effects
+    if (core_cycle == core_fall_cycle + 3)
+      flush_after_reset();
+    if (core_cycle == core_rise_cycle + 3 && core_rise_cycle > core_fall_cycle) begin
+      base_low = events_early;
+      core_in_reset = 1'b0;
+    end
+
+    previous_transfer_before = previous_transfer;
+    previous_valid = ord_valid === 1'b1;
+    previous_ready = ord_ready === 1'b1;
+    previous_transfer = transfer;
+    previous_dec_valid = dec_valid === 1'b1;
+    previous_dec_ready = dec_ready === 1'b1;
+    previous_handout = handout;
+    previous_dec_data = dec_data;
+  end
+
+  // CFG MONITOR
+  bit previous_cfg_ack = 1'b0;
+
+  always @(negedge cfg_clk) begin : cfg_monitor
+    cfg_cycle++;
+    if (monitor_on) begin
+      if ($isunknown(cfg_ack))
+        report_error("unknown value on cfg_ack");
+      if (cfg_ack === 1'b1 && previous_cfg_ack)
+        report_error("cfg_ack high for two cycles");
+      if (cfg_ack === 1'b1 && cfg_req !== 1'b1 && !(cfg_cycle >= cfg_fall_cycle && cfg_cycle <= cfg_fall_cycle + 3))
+        report_error("cfg_ack without a request");
+      if (cfg_ack === 1'b1 && cfg_cycle >= cfg_fall_cycle + 3 && (cfg_rst_n === 1'b0 || cfg_cycle <= cfg_rise_cycle + 1))
+        report_error($sformatf("cfg_ack high during cfg reset (fell in cfg cycle %0d)", cfg_fall_cycle));
+      if (cfg_ack === 1'b1 && core_rst_n === 1'b0 && $realtime - core_fall_time > 40.0)
+        report_error("cfg_ack high while the core is in reset");
+    end
+    previous_cfg_ack = cfg_ack === 1'b1;
+  end
+
+  // REGISTER PORT
+  real cfg_drive_time = -1.0;
+  longint access_request_cycle = 0;
+  longint access_ack_cycle = 0;
+  longint access_low [COUNTERS];
+  longint access_high [COUNTERS];
+  int cfg_timeout_cycles = 400;
+
+  task automatic cfg_drive_point();
+    if ($realtime != cfg_drive_time) begin
+      @(posedge cfg_clk);
+      #(CFG_DRIVE_DELAY_NS);
+      cfg_drive_time = $realtime;
+    end
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int waited;
+    cfg_drive_point();
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited == cfg_timeout_cycles) begin
+        report_error($sformatf("register %s of address 0x%04h not acknowledged within %0d cfg cycles",
+                               write ? "write" : "read", address, cfg_timeout_cycles));
+        finish_run();
+      end
+    end while (cfg_ack !== 1'b1);
+    read_data = cfg_rdata;
+    register_accesses++;
+    if (is_account(address) && int'(address[13:5]) == trace_account)
+      $display("TRACE cycle %0d register %s account %0d word %0d data 0x%08h read 0x%08h, request seen %0d", core_cycle,
+               write ? "write" : "read", address[13:5], address[4:0], data, read_data, request_seen_cycle);
+    access_request_cycle = request_seen_cycle;
+    access_ack_cycle = ack_seen_cycle;
+    access_low = request_low;
+    access_high = ack_high;
+    if (write && cfg_rdata !== 32'd0)
+      report_error($sformatf("cfg_rdata 0x%08h in the acknowledge of a write to 0x%04h (0 expected)", cfg_rdata, address));
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_DELAY_NS);
+    cfg_drive_time = $realtime;
+    cfg_req = 1'b0;
+  endtask
+
+  // Write with the model updated at the acknowledge
+  task automatic cfg_write_word(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    cfg_access(1'b1, address, data, unused);
+    register_write(address, data);
+    if (address == ADDRESS_CONTROL && data[0]) begin
+      base_low = access_high;
+      base_high = access_low;
+    end
+  endtask
+
+  function automatic void check_counter_value(logic [15:0] address, logic [31:0] value);
+    int index;
+    longint low;
+    longint high;
+    index = counter_index(address);
+    low = access_low[index] - base_low[index];
+    high = access_high[index] - base_high[index];
+    if (low < 0)
+      low = 0;
+    if (longint'(value) < low || longint'(value) > high)
+      report_error($sformatf("counter 0x%04h read %0d, outside %0d to %0d", address, value, low, high));
+  endfunction
+
+  task automatic cfg_read_check(input logic [15:0] address, output logic [31:0] value);
+    cfg_access(1'b0, address, 32'd0, value);
+    if (is_counter(address))
+      check_counter_value(address, value);
+    else if (word_known(address) && value !== register_read(address))
+      report_error($sformatf("register read of 0x%04h returned 0x%08h, expected 0x%08h", address, value,
+                             register_read(address)));
+  endtask
+
+  task automatic cfg_read_exact(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    cfg_access(1'b0, address, 32'd0, value);
+    if (value !== expected)
+      report_error($sformatf("register read of 0x%04h returned 0x%08h, expected 0x%08h", address, value, expected));
+  endtask
+
+  // Table access while orders flow: the bench holds back orders that use the row until the acknowledge.
+  task automatic guard(input logic [15:0] address);
+    if (is_risk(address))
+      blocked_instruments[int'(address[10:3])] = 1'b1;
+    else if (is_credit(address))
+      blocked_tiers[int'(address[8:3])] = 1'b1;
+    else if (is_account(address))
+      blocked_accounts[int'(address[13:5])] = 1'b1;
+    while (ord_valid === 1'b1 && !order_taken && order_touches_blocked(presented))
+      @(negedge core_clk);
+  endtask
+
+  task automatic unguard(input logic [15:0] address);
+    if (is_risk(address))
+      blocked_instruments.delete(int'(address[10:3]));
+    else if (is_credit(address))
+      blocked_tiers.delete(int'(address[8:3]));
+    else if (is_account(address))
+      blocked_accounts.delete(int'(address[13:5]));
+  endtask
+
+  task automatic guarded_write(input logic [15:0] address, input logic [31:0] data);
+    guard(address);
+    cfg_write_word(address, data);
+    unguard(address);
+  endtask
+
+  task automatic guarded_read(input logic [15:0] address);
+    logic [31:0] value;
+    guard(address);
+    cfg_read_check(address, value);
+    unguard(address);
+  endtask
+
+  // TABLE LOADING
+  task automatic load_risk_row(input int row, input risk_row_t value);
+    for (int w = 0; w < 8; w++)
+      cfg_write_word(risk_address(row, w), risk_row_word(value, w));
+  endtask
+
+  task automatic load_credit_row(input int row, input credit_row_t value);
+    for (int w = 0; w < 8; w++)
+      cfg_write_word(credit_address(row, w), credit_row_word(value, w));
+  endtask
+
+  task automatic load_account_row(input int account, input account_row_t value);
+    for (int w = 0; w < ACCOUNT_WORDS; w++)
+      cfg_write_word(account_address(account, w), account_word(value, w));
+  endtask
+
+  task automatic read_account_row(input int account, output account_row_t row);
+    logic [31:0] value;
+    row = '0;
+    for (int w = 0; w < ACCOUNT_WORDS; w++) begin
+      cfg_access(1'b0, account_address(account, w), 32'd0, value);
+      row = merge_account_word(row, w, value);
+      if (w < LANES && value[31:22] !== 10'd0 || w == LANES && value[31:28] !== 4'd0)
+        report_error($sformatf("account %0d word %0d read 0x%08h with unused bits set", account, w, value));
+    end
+  endtask
+
+  // Scenario grid: price moves in the first eight scenarios, the same moves with a volatility shift in the rest.
+  function automatic risk_row_t realistic_risk_row();
+    risk_row_t row;
+    int sensitivity;
+    int direction;
+    int move;
+    bit convex;
+    sensitivity = random_range(4, 110);
+    direction = chance(50) ? 1 : -1;
+    convex = chance(25);
+    for (int s = 0; s < LANES; s++) begin
+      move = 2 * (s % 8) - 7;
+      if (convex)
+        row[s] = 12'(sensitivity * (move < 0 ? -move : move) + random_range(0, 9) + (s >= 8 ? 20 : 0));
+      else
+        row[s] = 12'(direction * sensitivity * move + random_range(-9, 9) + (s >= 8 ? direction * 15 : 0));
+    end
+    return row;
+  endfunction
+
+  function automatic credit_row_t realistic_credit_row(int tier);
+    credit_row_t row;
+    for (int s = 0; s < LANES; s++)
+      row[s] = tier == 0 ? 16'd0 : 16'(random_range(-6000, 400));
+    return row;
+  endfunction
+
+  function automatic account_row_t realistic_account_row(int tier);
+    account_row_t row;
+    row = '0;
+    for (int s = 0; s < LANES; s++)
+      row.loss[s] = 22'(random_range(-60000, 60000));
+    row.limit = 22'(random_range(150000, 900000));
+    row.tier = 6'(tier);
+    return row;
+  endfunction
+
+  int tier_pool[$];
+
+  task automatic load_realistic_tables(input int instruments[$], input int tiers[$], input int accounts[$]);
+    foreach (instruments[i])
+      load_risk_row(instruments[i], realistic_risk_row());
+    foreach (tiers[i])
+      load_credit_row(tiers[i], realistic_credit_row(tiers[i]));
+    foreach (accounts[i])
+      load_account_row(accounts[i], realistic_account_row(tiers[random_range(0, tiers.size() - 1)]));
+  endtask
+
+  // Pools over both banks and spread over the row addresses
+  task automatic make_pools(input int instrument_count, input int tier_count, input int account_count,
+                            input int first_account);
+    instrument_pool.delete();
+    tier_pool.delete();
+    account_pool.delete();
+    for (int i = 0; i < instrument_count; i++)
+      instrument_pool.push_back((i * 37 + 11) % RISK_ROWS);
+    tier_pool.push_back(0);
+    for (int t = 1; t < tier_count; t++)
+      tier_pool.push_back((t * 13 + 2) % CREDIT_ROWS);
+    for (int a = 0; a < account_count; a++)
+      account_pool.push_back((first_account + a * 29) % ACCOUNTS);
+  endtask
+
+  // TRAFFIC CONTROL
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles)
+      @(negedge core_clk);
+  endtask
+
+  task automatic start_generator(input int budget);
+    generator_budget = budget;
+    order_source = SOURCE_GENERATOR;
+  endtask
+
+  task automatic stop_generator();
+    generator_budget = 0;
+  endtask
+
+  // Wait until every offered order is decided and the write-backs have had time to land.
+  task automatic wait_quiet();
+    int waited;
+    waited = 0;
+    while ((order_source == SOURCE_GENERATOR && generator_budget > 0) || order_queue.size() > 0 || inject_pending
+           || ord_valid === 1'b1 || outstanding > 0 || idle_countdown > 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited == 200000) begin
+        report_error("traffic did not drain within 200000 cycles");
+        finish_run();
+      end
+    end
+    wait_core_cycles(40);
+  endtask
+
+  task automatic send_orders(input order_t orders[$], input int gap);
+    foreach (orders[i]) begin
+      order_queue.push_back(orders[i]);
+      order_gaps.push_back(gap);
+    end
+    order_source = SOURCE_QUEUE;
+  endtask
+
+  task automatic send_one(input order_t order);
+    order_queue.push_back(order);
+    order_gaps.push_back(0);
+    order_source = SOURCE_QUEUE;
+    wait_quiet();
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge core_clk);
+    #(core_period_ns * 0.05 * real'(random_range(1, 9)));
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_fall_cycle = core_cycle;
+    core_fall_time = $realtime;
+    base_high = events_late;
+    repeat (cycles)
+      @(negedge core_clk);
+    #(core_period_ns * 0.05 * real'(random_range(1, 9)));
+    core_rst_n = 1'b1;
+    core_rise_cycle = core_cycle;
+  endtask
+
+  task automatic cfg_reset_assert();
+    @(negedge cfg_clk);
+    #(0.5 * real'(random_range(1, 9)));
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    cfg_fall_cycle = cfg_cycle;
+  endtask
+
+  task automatic cfg_reset_release();
+    @(negedge cfg_clk);
+    #(0.5 * real'(random_range(1, 9)));
+    cfg_rst_n = 1'b1;
+    cfg_rise_cycle = cfg_cycle;
+    cfg_in_reset = 1'b0;
+  endtask
+
+  task automatic initial_reset();
+    foreach (last_transfer_cycle[a])
+      last_transfer_cycle[a] = -1;
+    for (int k = 0; k < COUNTERS; k++) begin
+      events_early[k] = 0;
+      events_late[k] = 0;
+      base_low[k] = 0;
+      base_high[k] = 0;
+      request_low[k] = 0;
+      ack_high[k] = 0;
+    end
+    forget_tables();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (4)
+      @(posedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1'b1;
+    #2.1;
+    core_rst_n = 1'b1;
+    core_fall_cycle = -1000;
+    core_rise_cycle = -1000;
+    core_in_reset = 1'b0;
+    cfg_in_reset = 1'b0;
+    repeat (4)
+      @(posedge cfg_clk);
+    monitor_on = 1'b1;
+  endtask
+
+  // FINISH
+  task automatic finish_run();
+    if (run_finished)
+      return;
+    run_finished = 1'b1;
+    $display("SUMMARY test %s seed %0d: %0d orders transferred, %0d decisions checked (%0d accepted, %0d released, %0d rejected), %0d register accesses, %0d core cycles",
+             test_name, seed, orders_transferred, decisions_checked, decisions_accepted, decisions_released,
+             decisions_rejected, register_accesses, core_cycle);
+    if (error_count == 0 && decisions_checked == 0)
+      report_error("no decision was checked");
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    else begin
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+      $error("testbench found %0d errors", error_count);
+      $finish;
+    end
+  endtask
+
+  initial begin : watchdog
+    #1;
+    #(watchdog_ns);
+    report_error($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  always @(negedge core_clk)
+    if (error_count >= 60)
+      finish_run();
+  // MEASURED PHASE
+  task automatic start_phase();
+    phase_transfers = 0;
+    phase_first_transfer = 0;
+    phase_last_transfer = 0;
+  endtask
+
+  function automatic real phase_cycles_per_order();
+    if (phase_transfers < 2)
+      return 0.0;
+    return real'(phase_last_transfer - phase_first_transfer) / real'(phase_transfers - 1);
+  endfunction
+
+  task automatic wait_phase_transfers(input int count);
+    int waited;
+    waited = 0;
+    while (phase_transfers < count) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited == 100 * count + 1000) begin
+        report_error($sformatf("only %0d of %0d orders transferred", phase_transfers, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  // TEST WORKLOAD
+  task automatic test_workload();
+    real spread;
+    real single;
+    int single_account;
+
+    make_pools(16, 8, 16, 6);
+    load_realistic_tables(instrument_pool, tier_pool, account_pool);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+
+    // Spread over both banks, no account twice within six transfers
+    avoid_recent = 6;
+    extreme_percent = 2;
+    start_phase();
+    start_generator(1200);
+    wait_phase_transfers(1200);
+    spread = phase_cycles_per_order();
+
+    // One account
+    single_account = account_pool[3];
+    account_pool.delete();
+    account_pool.push_back(single_account);
+    avoid_recent = 0;
+    recent_accounts.delete();
+    wait_quiet();
+    start_phase();
+    start_generator(200);
+    wait_phase_transfers(200);
+    single = phase_cycles_per_order();
+    wait_quiet();
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+
+    $display("FIGURE spread_cycles_per_order %0.3f", spread);
+    $display("FIGURE single_account_cycles_per_order %0.3f", single);
+    $display("FIGURE max_latency_cycles %0d", max_latency);
+    $display("FIGURE lanes %0d", LANES);
+    if (spread > 2.0)
+      report_error($sformatf("spread traffic took %0.3f cycles per order (2.0 allowed)", spread));
+    if (single > 6.0)
+      report_error($sformatf("single-account traffic took %0.3f cycles per order (6.0 allowed)", single));
+  endtask
+
+  // RANDOM REGISTER TRAFFIC
+  // One access on a loaded row: reads need no guard unless the row is an account's.
+  task automatic random_register_access(input bit allow_writes);
+    int kind;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    account_row_t row;
+    kind = random_range(0, 5);
+    case (kind)
+      0, 1: address = risk_address(instrument_pool[random_range(0, instrument_pool.size() - 1)], random_range(0, 7));
+      2: address = credit_address(tier_pool[random_range(0, tier_pool.size() - 1)], random_range(0, 7));
+      default: address = account_address(account_pool[random_range(0, account_pool.size() - 1)], random_range(0, 16));
+    endcase
+    if (allow_writes && chance(50)) begin
+      if (is_risk(address))
+        data = risk_row_word(realistic_risk_row(), random_range(0, 7)) | {4'(random_range(0, 15)), 12'd0, 4'(random_range(0, 15)), 12'd0};
+      else if (is_credit(address))
+        data = credit_row_word(realistic_credit_row(1), 0);
+      else begin
+        row = realistic_account_row(tier_pool[random_range(0, tier_pool.size() - 1)]);
+        data = account_word(row, int'(address[4:0])) | (address[4:0] == 5'd16 ? {4'(random_range(0, 15)), 28'd0}
+                                                                               : {10'(random_range(0, 1023)), 22'd0});
+      end
+      guarded_write(address, data);
+    end
+    else if (is_account(address))
+      guarded_read(address);
+    else
+      cfg_read_check(address, value);
+  endtask
+
+  // TEST RANDOM
+  task automatic test_random();
+    account_row_t row;
+    make_pools(20, 6, 20, 40 + seed);
+    load_realistic_tables(instrument_pool, tier_pool, account_pool);
+    strict_latency = 1'b0;
+    ready_percent = seed == 1 ? 70 : 35;
+    ready_burst_permille = seed == 1 ? 8 : 25;
+    gap_percent = 30;
+    gap_max = 6;
+    focus_account = account_pool[0];
+    focus_percent = 20;
+    extreme_percent = 8;
+    start_generator(1400);
+    while (generator_budget > 0)
+      random_register_access(1'b1);
+    wait_quiet();
+
+    // Eight decisions in flight and no more
+    ready_percent = 0;
+    ready_burst_permille = 0;
+    focus_account = -1;
+    avoid_recent = 10;
+    gap_percent = 0;
+    start_generator(14);
+    wait_core_cycles(80);
+    if (outstanding != DECISION_SLOTS)
+      report_error($sformatf("%0d orders in flight with dec_ready held low (the %0d decision slots should fill)",
+                             outstanding, DECISION_SLOTS));
+    ready_percent = 100;
+    wait_quiet();
+
+    // Rows after the run
+    for (int i = 0; i < 3; i++) begin
+      read_account_row(account_pool[i], row);
+      if (row[379:0] !== account_table[account_pool[i]][379:0])
+        report_error($sformatf("account %0d row read back differs from the model", account_pool[i]));
+    end
+  endtask
+
+  // TEST TABLES
+  task automatic test_tables();
+    logic [31:0] value;
+    logic [15:0] address;
+    logic [15:0] unmapped[$];
+    logic [15:0] aliased[$];
+    int rows[$];
+
+    make_pools(12, 4, 12, 3);
+    load_realistic_tables(instrument_pool, tier_pool, account_pool);
+
+    // Identity and read-only words
+    cfg_read_exact(ADDRESS_ID, ID_WORD);
+    cfg_read_exact(ADDRESS_CONFIGURATION, CONFIGURATION_WORD);
+    cfg_read_exact(ADDRESS_CONTROL, 32'd0);
+    cfg_write_word(ADDRESS_ID, 32'hFFFF_FFFF);
+    cfg_write_word(ADDRESS_CONFIGURATION, 32'h0000_0000);
+    cfg_read_exact(ADDRESS_ID, ID_WORD);
+    cfg_read_exact(ADDRESS_CONFIGURATION, CONFIGURATION_WORD);
+
+    // Every word of rows at both ends of each table, written with random bits
+    rows = '{0, 255, 128, 77};
+    foreach (rows[i])
+      for (int w = 0; w < 8; w++)
+        cfg_write_word(risk_address(rows[i], w), 32'(next_random()));
+    foreach (rows[i])
+      for (int w = 0; w < 8; w++)
+        cfg_read_check(risk_address(rows[i], w), value);
+    rows = '{0, 63, 32};
+    foreach (rows[i])
+      for (int w = 0; w < 8; w++)
+        cfg_write_word(credit_address(rows[i], w), 32'(next_random()));
+    foreach (rows[i])
+      for (int w = 0; w < 8; w++)
+        cfg_read_check(credit_address(rows[i], w), value);
+    rows = '{0, 511, 256, 1};
+    foreach (rows[i])
+      for (int w = 0; w < 32; w++)
+        cfg_write_word(account_address(rows[i], w), 32'(next_random()));
+    foreach (rows[i])
+      for (int w = 0; w < 32; w++)
+        cfg_read_check(account_address(rows[i], w), value);
+
+    // Unmapped words read 0 and leave the tables alone
+    unmapped = '{16'h0008, 16'h0010, 16'h0FFF, 16'h1800, 16'h1FFF, 16'h2200, 16'h2400, 16'h3000, 16'h3FFF,
+                 16'h8000, 16'h8007, 16'h9000, 16'hA000, 16'hC000, 16'hC021, 16'hFFFF};
+    foreach (unmapped[i])
+      cfg_write_word(unmapped[i], 32'(next_random()) | 32'd1);
+    foreach (unmapped[i])
+      cfg_read_exact(unmapped[i], 32'd0);
+    aliased = '{16'h1000, 16'h1007, 16'h17FF, 16'h2000, 16'h21FF, 16'h4000, 16'h4021, 16'h7FE0};
+    foreach (aliased[i])
+      cfg_read_check(aliased[i], value);
+    cfg_read_exact(ADDRESS_ID, ID_WORD);
+
+    // Table words written and read while orders flow at the full rate
+    avoid_recent = 6;
+    extreme_percent = 3;
+    start_generator(1500);
+    while (generator_budget > 0)
+      random_register_access(1'b1);
+    wait_quiet();
+
+    // Whole rows after the traffic
+    for (int w = 0; w < 8; w++) begin
+      cfg_read_check(risk_address(instrument_pool[0], w), value);
+      cfg_read_check(risk_address(instrument_pool[1], w), value);
+      cfg_read_check(credit_address(tier_pool[1], w), value);
+    end
+    for (int w = 0; w < ACCOUNT_WORDS; w++) begin
+      cfg_read_check(account_address(account_pool[0], w), value);
+      cfg_read_check(account_address(account_pool[1], w), value);
+    end
+  endtask
+
+  // TEST RACE
+  // An account-row access and an order on the same account, with the order placed in each cycle around the access.
+  int race_failures = 0;
+
+  task automatic race_iteration(input int account, input int offset, input int kind, input int warm_gap);
+    account_row_t start_row;
+    account_row_t row_after_order;
+    account_row_t final_order_first;
+    account_row_t final_access_first;
+    account_row_t access_first;
+    decision_t decision_order_first;
+    decision_t decision_access_first;
+    order_t order;
+    order_t warm;
+    int word;
+    int instrument;
+    int waited;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] check_value;
+    logic [15:0] address;
+    longint warm_transfer;
+    bit allow_order_first;
+    bit allow_access_first;
+    bit match_order_first;
+    bit match_access_first;
+    bit row_order_first;
+    bit row_access_first;
+    int tier;
+    int other_word;
+
+    guard(account_address(account, 0));
+
+    // Previous order on the account, so that its entry is busy, dirty or idle at the access
+    if (warm_gap >= 0) begin
+      warm = make_order(account, instrument_pool[random_range(0, instrument_pool.size() - 1)], 12'(random_range(-60, 60)));
+      warm_transfer = last_transfer_cycle[account];
+      inject_order = warm;
+      inject_cycle = core_cycle;
+      inject_pending = 1'b1;
+      while (last_transfer_cycle[account] == warm_transfer)
+        @(negedge core_clk);
+      wait_core_cycles(warm_gap);
+    end
+
+    start_row = account_table[account];
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      instrument = instrument_pool[random_range(0, instrument_pool.size() - 1)];
+      order = make_order(account, instrument, 12'(random_range(1, 150) * (chance(50) ? 1 : -1)));
+      decision_order_first = preview_order(order, start_row);
+      if (decision_order_first.reason != REASON_RELEASE)
+        break;
+    end
+
+    word = kind == 1 ? LANES : random_range(0, kind == 2 ? LANES : LANES - 1);
+    data = '0;
+    if (kind == 0)
+      data = {10'(random_range(0, 1023)), 22'(random_range(-300000, 300000))};
+    else if (kind == 1) begin
+      tier = chance(50) ? int'(start_row.tier) : tier_pool[random_range(0, tier_pool.size() - 1)];
+      access_first = merge_account_word(start_row, LANES, {4'd0, 6'(tier), 22'd0});
+      decision_access_first = preview_order(order, access_first);
+      if (decision_order_first.accept)
+        data = {4'(random_range(0, 15)), 6'(tier), 22'($signed(decision_access_first.margin) - 1)};
+      else
+        data = {4'(random_range(0, 15)), 6'(tier), 22'(decision_access_first.margin)};
+    end
+    address = account_address(account, word);
+
+    race_account = account;
+    race_transfers = 0;
+    race_observed_valid = 1'b0;
+    race_active = 1'b1;
+
+    cfg_drive_point();
+    inject_order = order;
+    inject_cycle = core_cycle + (offset > 0 ? offset : 0);
+    inject_pending = 1'b1;
+    if (offset < 0) begin
+      wait_core_cycles(-offset);
+      cfg_drive_point();
+    end
+    cfg_access(kind != 2, address, data, value);
+
+    waited = 0;
+    while (!race_observed_valid) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited == 3000) begin
+        report_error($sformatf("race on account %0d: order not decided within 3000 cycles", account));
+        finish_run();
+      end
+    end
+    race_active = 1'b0;
+    if (race_transfers != 1)
+      report_error($sformatf("bench: %0d race transfers", race_transfers));
+
+    // Permitted orderings from the port timing
+    allow_order_first = race_transfer_cycle < access_ack_cycle;
+    allow_access_first = race_transfer_cycle > access_request_cycle + 6;
+    decision_order_first = decide(order, risk_table[order.instrument], credit_table[start_row.tier], start_row,
+                                  row_after_order);
+
+    if (kind == 2) begin
+      match_order_first = allow_order_first && value === account_word(row_after_order, word);
+      match_access_first = allow_access_first && value === account_word(start_row, word);
+      if (race_observed !== decision_order_first)
+        report_error($sformatf("race read, account %0d: decision margin %0d accept %0d, expected margin %0d accept %0d",
+                               account, $signed(race_observed.margin), race_observed.accept,
+                               $signed(decision_order_first.margin), decision_order_first.accept));
+      if (!match_order_first && !match_access_first)
+        report_error({$sformatf("race read of account %0d word %0d: order transferred in cycle %0d, request seen %0d, ",
+                                account, word, race_transfer_cycle, access_request_cycle),
+                      $sformatf("acknowledge seen %0d; read 0x%08h, permitted %s0x%08h (order first) %s0x%08h (read first)",
+                                access_ack_cycle, value, allow_order_first ? "" : "not ", account_word(row_after_order, word),
+                                allow_access_first ? "" : "not ", account_word(start_row, word))});
+      account_table[account] = row_after_order;
+    end
+    else begin
+      final_order_first = merge_account_word(row_after_order, word, data);
+      access_first = merge_account_word(start_row, word, data);
+      decision_access_first = decide(order, risk_table[order.instrument], credit_table[access_first.tier], access_first,
+                                     final_access_first);
+      match_order_first = allow_order_first && race_observed === decision_order_first;
+      match_access_first = allow_access_first && race_observed === decision_access_first;
+      if (!match_order_first && !match_access_first) begin
+        race_failures++;
+        report_error({$sformatf("race write of account %0d word %0d: order transferred in cycle %0d, request seen %0d, ",
+                                account, word, race_transfer_cycle, access_request_cycle),
+                      $sformatf("acknowledge seen %0d; seen %s; permitted ", access_ack_cycle, describe_decision(race_observed)),
+                      allow_order_first ? "" : "not ", describe_decision(decision_order_first), " (order first), ",
+                      allow_access_first ? "" : "not ", describe_decision(decision_access_first), " (write first)"});
+      end
+
+      // The written word tells the order apart where the decision does not
+      cfg_access(1'b0, address, 32'd0, value);
+      row_order_first = match_order_first && value === account_word(final_order_first, word);
+      row_access_first = match_access_first && value === account_word(final_access_first, word);
+      if (!row_order_first && !row_access_first) begin
+        race_failures++;
+        report_error({$sformatf("race write of account %0d word %0d: read back 0x%08h, expected 0x%08h (order first) ",
+                                account, word, value, account_word(final_order_first, word)),
+                      $sformatf("or 0x%08h (write first); order transferred in cycle %0d, request seen %0d, acknowledge seen %0d",
+                                account_word(final_access_first, word), race_transfer_cycle, access_request_cycle,
+                                access_ack_cycle)});
+      end
+      account_table[account] = row_order_first ? final_order_first : final_access_first;
+    end
+
+    // One more word of the row
+    other_word = random_range(0, LANES);
+    cfg_access(1'b0, account_address(account, other_word), 32'd0, check_value);
+    if (check_value !== account_word(account_table[account], other_word))
+      report_error($sformatf("account %0d word %0d after the race read 0x%08h, expected 0x%08h", account, other_word,
+                             check_value, account_word(account_table[account], other_word)));
+    unguard(account_address(account, 0));
+  endtask
+
+  task automatic test_race();
+    int race_accounts[$];
+    int kind;
+    int warm_gap;
+    make_pools(12, 4, 16, 21);
+    load_realistic_tables(instrument_pool, tier_pool, account_pool);
+    race_accounts = '{account_pool[0], account_pool[1], account_pool[2], account_pool[3]};
+    extreme_percent = 0;
+    avoid_recent = 6;
+    gap_percent = 15;
+    gap_max = 3;
+    for (int offset = -6; offset <= 104; offset++) begin
+      if ((offset + 6) % 2 == 0)
+        start_generator(1000000);
+      else
+        stop_generator();
+      case ((offset + 6) % 7)
+        0, 1, 3, 5: kind = 0;
+        2, 6: kind = 1;
+        default: kind = 2;
+      endcase
+      case ((offset + 6) % 5)
+        0: warm_gap = -1;
+        1: warm_gap = 0;
+        2: warm_gap = 4;
+        3: warm_gap = 12;
+        default: warm_gap = 30;
+      endcase
+      race_iteration(race_accounts[(offset + 6) % 4], offset, kind, warm_gap);
+    end
+    stop_generator();
+    wait_quiet();
+    $display("race: %0d iterations, %0d failures", 111, race_failures);
+  endtask
+
+  // TEST CORE RESET
+  task automatic resolve_after_reset(input int account);
+    account_row_t candidates[$];
+    account_row_t seen;
+    bit found;
+    bit have_first;
+    have_first = 1'b0;
+    foreach (commit_log[i]) begin
+      if (commit_log[i].account != account || commit_log[i].commit_cycle <= core_fall_cycle - 33)
+        continue;
+      if (!have_first) begin
+        candidates.push_back(commit_log[i].row_before);
+        have_first = 1'b1;
+      end
+      if (commit_log[i].commit_cycle <= core_fall_cycle + 1)
+        candidates.push_back(commit_log[i].row_after);
+    end
+    if (!have_first)
+      candidates.push_back(account_table[account]);
+
+    read_account_row(account, seen);
+    found = 1'b0;
+    foreach (candidates[i])
+      if (candidates[i][379:0] === seen[379:0])
+        found = 1'b1;
+    if (!found) begin
+      report_error($sformatf("account %0d after core reset (fell in cycle %0d) matches none of its %0d permitted rows",
+                             account, core_fall_cycle, candidates.size()));
+      for (int w = 0; w < ACCOUNT_WORDS; w++)
+        if (account_word(seen, w) !== account_word(candidates[0], w))
+          $display("  word %0d read 0x%08h, oldest permitted 0x%08h, newest 0x%08h", w, account_word(seen, w),
+                   account_word(candidates[0], w), account_word(candidates[candidates.size() - 1], w));
+    end
+    seen.zero = '0;
+    account_table[account] = seen;
+  endtask
+
+  task automatic test_core_reset();
+    int traded[$];
+    int cold_account;
+    int second_cold;
+    int spare_instrument;
+    int spare_account;
+    account_row_t row;
+    logic [31:0] value;
+    logic [31:0] pending_data;
+    bit pending_done;
+
+    make_pools(10, 4, 8, 20);
+    load_realistic_tables(instrument_pool, tier_pool, account_pool);
+    traded = account_pool;
+    foreach (traded[i]) begin
+      row = account_table[traded[i]];
+      row.limit = MAX22;
+      load_account_row(traded[i], row);
+    end
+
+    // Cold accounts reject every order, so they commit nothing and stay exact across a reset.
+    cold_account = 300;
+    second_cold = 301;
+    spare_instrument = 250;
+    spare_account = 402;
+    for (int i = 0; i < 2; i++) begin
+      row = realistic_account_row(0);
+      row.limit = MIN22;
+      load_account_row(i == 0 ? cold_account : second_cold, row);
+    end
+    load_risk_row(spare_instrument, realistic_risk_row());
+    load_account_row(spare_account, realistic_account_row(0));
+    extreme_percent = 0;
+
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      account_pool = traded;
+      focus_account = traded[iteration];
+      focus_percent = 50;
+      gap_percent = 10;
+      gap_max = 2;
+      start_generator(1000000);
+      wait_core_cycles(150 + random_range(0, 40));
+
+      // Only the cold account from here, so the order held through the reset is exact
+      account_pool.delete();
+      account_pool.push_back(cold_account);
+      focus_account = -1;
+      if (iteration == 2) begin
+        ready_percent = 0;
+        wait_core_cycles(30);
+      end
+      if (iteration == 1 || iteration == 3) begin
+        // Register write still open when the core is reset
+        pending_done = 1'b0;
+        pending_data = risk_row_word(realistic_risk_row(), 0);
+        fork
+          begin
+            if (iteration == 1)
+              cfg_write_word(risk_address(spare_instrument, 2), pending_data);
+            else
+              cfg_write_word(account_address(spare_account, 5), {10'd0, pending_data[21:0]});
+            pending_done = 1'b1;
+          end
+        join_none
+        wait_core_cycles(random_range(2, 14));
+      end
+      if (iteration == 0)
+        stop_generator();
+      while (ord_valid === 1'b1 && !order_taken && int'(presented.account) != cold_account)
+        @(negedge core_clk);
+
+      core_reset_pulse(iteration == 3 ? 3 : 20 + random_range(0, 30));
+      ready_percent = 100;
+
+      // An order and a register access in the first cycle after the reset
+      if (iteration == 0) begin
+        inject_order = make_order(second_cold, instrument_pool[0], 12'sd7);
+        inject_cycle = 0;
+        inject_pending = 1'b1;
+      end
+      if (iteration == 1 || iteration == 3) begin
+        while (!pending_done)
+          @(negedge cfg_clk);
+        if (iteration == 1)
+          cfg_read_check(risk_address(spare_instrument, 2), value);
+        else
+          cfg_read_check(account_address(spare_account, 5), value);
+      end
+      else begin
+        cfg_write_word(risk_address(spare_instrument, 5), 32'(next_random()));
+        cfg_read_check(risk_address(spare_instrument, 5), value);
+      end
+      wait_core_cycles(40);
+      stop_generator();
+      wait_quiet();
+
+      // Commits older than the loss window are in the banks
+      foreach (traded[i])
+        resolve_after_reset(traded[i]);
+      commit_log.delete();
+      for (int k = 0; k < COUNTERS; k++)
+        cfg_read_check(ADDRESS_ORDERS + 16'(k), value);
+    end
+    account_pool = traded;
+  endtask
+
+  // TEST CFG RESET
+  task automatic test_cfg_reset();
+    logic [15:0] address;
+    logic [31:0] old_view;
+    logic [31:0] new_data;
+    logic [31:0] value;
+    logic [31:0] fresh;
+    bit acked;
+    bit write;
+    int hold;
+    int spare_risk;
+    int spare_tier;
+    int spare_account;
+
+    make_pools(12, 4, 12, 9);
+    load_realistic_tables(instrument_pool, tier_pool, account_pool);
+    spare_risk = 240;
+    spare_tier = 50;
+    spare_account = 450;
+    load_risk_row(spare_risk, realistic_risk_row());
+    load_credit_row(spare_tier, realistic_credit_row(1));
+    load_account_row(spare_account, realistic_account_row(0));
+
+    avoid_recent = 6;
+    gap_percent = 20;
+    gap_max = 3;
+    start_generator(1000000);
+
+    for (int k = 0; k < 16; k++) begin
+      case (k % 3)
+        0: address = risk_address(spare_risk, k % 8);
+        1: address = credit_address(spare_tier, k % 8);
+        default: address = account_address(spare_account, k % ACCOUNT_WORDS);
+      endcase
+      write = k % 4 != 3;
+      old_view = register_read(address);
+      if (is_risk(address))
+        new_data = risk_row_word(realistic_risk_row(), 0);
+      else if (is_credit(address))
+        new_data = credit_row_word(realistic_credit_row(1), 0);
+      else
+        new_data = account_word(realistic_account_row(0), int'(address[4:0]));
+
+      // Access cut by a cfg reset after k cfg cycles
+      cfg_drive_point();
+      cfg_req = 1'b1;
+      cfg_write = write;
+      cfg_addr = address;
+      cfg_wdata = new_data;
+      acked = 1'b0;
+      for (int c = 0; c < k; c++) begin
+        @(negedge cfg_clk);
+        if (cfg_ack === 1'b1 && cfg_req === 1'b1) begin
+          acked = 1'b1;
+          value = cfg_rdata;
+          @(posedge cfg_clk);
+          #(CFG_DRIVE_DELAY_NS);
+          cfg_req = 1'b0;
+        end
+      end
+      cfg_reset_assert();
+      @(posedge cfg_clk);
+      #(CFG_DRIVE_DELAY_NS);
+      cfg_req = 1'b0;
+      hold = 3 + k % 4;
+      repeat (hold)
+        @(negedge cfg_clk);
+      cfg_reset_release();
+      if (acked && write)
+        register_write(address, new_data);
+      if (acked && !write && value !== old_view)
+        report_error($sformatf("read of 0x%04h before the cfg reset returned 0x%08h, expected 0x%08h", address, value,
+                               old_view));
+
+      // First access after the reset: the cut write has landed whole or not at all
+      @(posedge cfg_clk);
+      #(CFG_DRIVE_DELAY_NS);
+      cfg_drive_time = $realtime;
+      cfg_access(1'b0, address, 32'd0, value);
+      if (write && !acked) begin
+        if (value === new_data)
+          register_write(address, new_data);
+        else if (value !== old_view)
+          report_error($sformatf("0x%04h after a write cut by cfg reset reads 0x%08h, expected 0x%08h or 0x%08h",
+                                 address, value, old_view, new_data));
+      end
+      else if (value !== register_read(address))
+        report_error($sformatf("0x%04h after cfg reset reads 0x%08h, expected 0x%08h", address, value,
+                               register_read(address)));
+
+      fresh = new_data ^ (is_account(address) ? 32'h0000_1234 : 32'h0123_0123);
+      if (is_account(address) && address[4:0] == 5'd16)
+        fresh = {4'd0, 6'd0, 22'(random_range(100000, 900000))};
+      cfg_write_word(address, fresh);
+      cfg_read_check(address, value);
+      cfg_read_exact(ADDRESS_ID, ID_WORD);
+    end
+    stop_generator();
+    wait_quiet();
+  endtask
+
+  // TEST EXTREMES
+  localparam int ROW_MAX = 200;
+  localparam int ROW_MIN = 201;
+  localparam int ROW_MIXED = 202;
+  localparam int ROW_ZERO = 203;
+  localparam int ROW_NONNEGATIVE = 204;
+  localparam int ROW_SMALL = 205;
+  localparam int ROW_ONE_NEGATIVE = 206;
+  localparam int TIER_MAX = 60;
+  localparam int TIER_MIN = 61;
+  localparam int TIER_MIXED = 62;
+
+  function automatic account_row_t flat_account(int loss, int limit, int tier);
+    account_row_t row;
+    row = '0;
+    for (int s = 0; s < LANES; s++)
+      row.loss[s] = 22'(loss);
+    row.limit = 22'(limit);
+    row.tier = 6'(tier);
+    return row;
+  endfunction
+
+  task automatic test_extremes();
+    risk_row_t risk_row;
+    credit_row_t credit_row;
+    account_row_t row;
+    order_t orders[$];
+    order_t order;
+    decision_t preview;
+    int grid_accounts[$];
+    int rows[$];
+    int quantities[$];
+    int bound_account;
+    int release_account;
+    int r5_account;
+    logic [31:0] value;
+
+    // Rows at the ends of every range
+    for (int s = 0; s < LANES; s++)
+      risk_row[s] = 12'sh7FF;
+    load_risk_row(ROW_MAX, risk_row);
+    for (int s = 0; s < LANES; s++)
+      risk_row[s] = -12'sh800;
+    load_risk_row(ROW_MIN, risk_row);
+    risk_row = {12'sd0, -12'sh800, 12'sh7FF, -12'sd300, 12'sd300, -12'sd5, 12'sd5, -12'sh800,
+                12'sh7FF, -12'sd1000, 12'sd1000, 12'sd0, -12'sd1, 12'sd1, -12'sh800, 12'sh7FF};
+    load_risk_row(ROW_MIXED, risk_row);
+    load_risk_row(ROW_ZERO, '0);
+    for (int s = 0; s < LANES; s++)
+      risk_row[s] = 12'(s * 100);
+    load_risk_row(ROW_NONNEGATIVE, risk_row);
+    for (int s = 0; s < LANES; s++)
+      risk_row[s] = 12'((s % 2 == 1 ? 1 : -1) * (s + 1));
+    load_risk_row(ROW_SMALL, risk_row);
+    for (int s = 0; s < LANES; s++)
+      risk_row[s] = s == 7 ? -12'sd1 : 12'sd100;
+    load_risk_row(ROW_ONE_NEGATIVE, risk_row);
+
+    for (int s = 0; s < LANES; s++)
+      credit_row[s] = 16'sh7FFF;
+    load_credit_row(TIER_MAX, credit_row);
+    for (int s = 0; s < LANES; s++)
+      credit_row[s] = -16'sh8000;
+    load_credit_row(TIER_MIN, credit_row);
+    for (int s = 0; s < LANES; s++)
+      credit_row[s] = s % 2 == 0 ? -16'sh8000 : 16'sh7FFF;
+    load_credit_row(TIER_MIXED, credit_row);
+    load_credit_row(0, '0);
+
+    grid_accounts = '{100, 101, 102, 103};
+    load_account_row(100, flat_account(int'(MAX22) - 5, int'(MAX22), TIER_MAX));
+    load_account_row(101, flat_account(int'(MIN22) + 5, int'(MIN22), TIER_MIN));
+    load_account_row(102, flat_account(0, 0, TIER_MIXED));
+    row = flat_account(0, int'(MAX22), TIER_MIXED);
+    for (int s = 0; s < LANES; s++)
+      row.loss[s] = s % 2 == 0 ? 22'sd2097000 : -22'sd2097000;
+    load_account_row(103, row);
+
+    // Grid of quantities, rows and accounts
+    rows = '{ROW_MAX, ROW_MIN, ROW_MIXED, ROW_ZERO, ROW_NONNEGATIVE, ROW_SMALL, ROW_ONE_NEGATIVE};
+    quantities = '{2047, -2048, 1, -1, 0, 1000, -1000};
+    foreach (quantities[q])
+      foreach (rows[r])
+        foreach (grid_accounts[a])
+          orders.push_back(make_order(grid_accounts[a], rows[r], 12'(quantities[q])));
+    send_orders(orders, 0);
+    wait_quiet();
+    orders.delete();
+
+    // Again from both ends of the loss range
+    load_account_row(100, flat_account(int'(MAX22) - 1, int'(MAX22), TIER_MAX));
+    load_account_row(101, flat_account(int'(MIN22) + 1, int'(MIN22), TIER_MIN));
+    foreach (rows[r])
+      for (int q = 0; q < 2; q++)
+        for (int a = 0; a < 2; a++)
+          orders.push_back(make_order(a == 0 ? 100 : 101, rows[r], q == 0 ? 12'sh7FF : -12'sh800));
+    send_orders(orders, 0);
+    wait_quiet();
+    orders.delete();
+
+    // A negative quantity that raises one scenario is checked against the limit
+    r5_account = 104;
+    load_account_row(r5_account, flat_account(0, 10000, 0));
+    for (int i = 0; i < 6; i++)
+      orders.push_back(make_order(r5_account, ROW_ONE_NEGATIVE, -12'sh800));
+
+    // Releases pass over the limit, any other order does not
+    release_account = 106;
+    load_account_row(release_account, flat_account(500000, 1000, 0));
+    orders.push_back(make_order(release_account, ROW_NONNEGATIVE, -12'sh800));
+    orders.push_back(make_order(release_account, ROW_NONNEGATIVE, -12'sd1));
+    orders.push_back(make_order(release_account, ROW_NONNEGATIVE, 12'sd1));
+    orders.push_back(make_order(release_account, ROW_MIN, 12'sd5));
+    orders.push_back(make_order(release_account, ROW_MAX, -12'sd5));
+    orders.push_back(make_order(release_account, ROW_ZERO, 12'sh7FF));
+    orders.push_back(make_order(release_account, ROW_MIXED, -12'sd3));
+    orders.push_back(make_order(release_account, ROW_SMALL, 12'sd0));
+    send_orders(orders, 0);
+    wait_quiet();
+    orders.delete();
+
+    // Limit at the margin accepts, one below rejects
+    bound_account = 105;
+    load_risk_row(207, realistic_risk_row());
+    load_risk_row(208, realistic_risk_row());
+    load_account_row(bound_account, realistic_account_row(TIER_MIXED));
+    for (int i = 0; i < 12; i++) begin
+      order = make_order(bound_account, i % 3 == 0 ? ROW_MIXED : 207 + i % 2, 12'(random_range(1, 400) * (i % 2 == 0 ? 1 : -1)));
+      preview = preview_order(order, account_table[bound_account]);
+      if (preview.reason == REASON_RELEASE)
+        continue;
+      cfg_write_word(account_address(bound_account, LANES),
+                     {4'd0, 6'(TIER_MIXED), 22'($signed(preview.margin) - (i % 2 == 0 ? 0 : 1))});
+      send_one(order);
+    end
+    cfg_write_word(account_address(bound_account, LANES), {4'd0, 6'(TIER_MIXED), MAX22});
+    send_one(make_order(bound_account, ROW_MAX, 12'sh7FF));
+    cfg_write_word(account_address(bound_account, LANES), {4'd0, 6'(TIER_MIN), MIN22});
+    send_one(make_order(bound_account, ROW_MAX, 12'sd1));
+    send_one(make_order(bound_account, ROW_MIN, 12'sh7FF));
+
+    // Saturated vectors as stored
+    foreach (grid_accounts[a])
+      for (int w = 0; w < ACCOUNT_WORDS; w++)
+        cfg_read_check(account_address(grid_accounts[a], w), value);
+    for (int w = 0; w < LANES; w++)
+      cfg_read_check(account_address(r5_account, w), value);
+  endtask
+
+  // TEST FILE
+  // More accounts than file entries, so entries are reused and rows come back from the banks.
+  task automatic test_file();
+    int accounts[$];
+    int even_accounts[$];
+    order_t orders[$];
+    account_row_t row;
+    credit_row_t credit_row;
+    logic [31:0] value;
+    longint stall_start;
+    longint cycle_start;
+
+    make_pools(8, 1, 0, 0);
+    foreach (instrument_pool[i])
+      load_risk_row(instrument_pool[i], realistic_risk_row());
+    load_credit_row(0, '0);
+    for (int t = 1; t <= 6; t++) begin
+      for (int s = 0; s < LANES; s++)
+        credit_row[s] = 16'(-t * 3000 - s * 10);
+      load_credit_row(t, credit_row);
+    end
+    accounts = '{10, 11, 74, 75, 138, 139, 202, 203, 266, 267, 330, 331};
+    foreach (accounts[i]) begin
+      row = realistic_account_row(i % 7);
+      row.limit = 22'(60000 + 40000 * i);
+      load_account_row(accounts[i], row);
+    end
+
+    // Four rounds over twelve accounts
+    for (int round = 0; round < 4; round++)
+      foreach (accounts[i])
+        orders.push_back(make_order(accounts[i], instrument_pool[random_range(0, 7)], 12'(random_range(-90, 90))));
+    send_orders(orders, 0);
+    wait_quiet();
+    orders.delete();
+    foreach (accounts[i])
+      cfg_read_check(account_address(accounts[i], LANES), value);
+
+    // Same accounts again, in another order
+    for (int round = 0; round < 3; round++)
+      for (int i = accounts.size() - 1; i >= 0; i--)
+        orders.push_back(make_order(accounts[i], instrument_pool[random_range(0, 7)], 12'(random_range(-90, 90))));
+    send_orders(orders, 0);
+    wait_quiet();
+    orders.delete();
+    foreach (accounts[i])
+      for (int w = 0; w < ACCOUNT_WORDS; w++)
+        if (w == LANES || w % 5 == i % 5)
+          cfg_read_check(account_address(accounts[i], w), value);
+
+    // Bank 0 only, every order a miss and a commit, with register accesses on the same bank
+    for (int i = 0; i < 16; i++)
+      even_accounts.push_back(20 + 32 * i);
+    foreach (even_accounts[i]) begin
+      row = realistic_account_row(1 + i % 6);
+      row.limit = MAX22;
+      load_account_row(even_accounts[i], row);
+    end
+    account_pool = even_accounts;
+    tier_pool = '{1, 2, 3, 4, 5, 6};
+    avoid_recent = 12;
+    extreme_percent = 0;
+    start_phase();
+    stall_start = events_late[4];
+    cycle_start = core_cycle;
+    start_generator(900);
+    while (generator_budget > 0) begin
+      if (chance(50))
+        guarded_write(account_address(even_accounts[random_range(0, 15)], random_range(0, LANES - 1)),
+                      {10'd0, 22'(random_range(-50000, 50000))});
+      else
+        guarded_read(account_address(even_accounts[random_range(0, 15)], random_range(0, LANES)));
+      if (chance(20)) begin
+        ready_hold_low = random_range(10, 40);
+        strict_latency = 1'b0;
+      end
+    end
+    wait_quiet();
+    $display("file: %0d bank-0 orders at %0.3f cycles per order, %0d check stall cycles, %0d cycles with eight decisions in flight",
+             phase_transfers, phase_cycles_per_order(), events_late[4] - stall_start, fifo_full_cycles);
+    for (int i = 0; i < 4; i++)
+      for (int w = 0; w < ACCOUNT_WORDS; w++)
+        cfg_read_check(account_address(even_accounts[i], w), value);
+  endtask
+
+  // TEST COUNTERS
+  task automatic read_counters();
+    logic [31:0] value;
+    for (int k = 0; k < COUNTERS; k++)
+      cfg_read_check(ADDRESS_ORDERS + 16'(k), value);
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] value;
+    make_pools(10, 4, 10, 17);
+    load_realistic_tables(instrument_pool, tier_pool, account_pool);
+
+    // Zero after reset
+    read_counters();
+    cfg_read_exact(ADDRESS_CONTROL, 32'd0);
+
+    // A burst with same-account stalls, then exact values
+    focus_account = account_pool[0];
+    focus_percent = 60;
+    extreme_percent = 10;
+    start_generator(300);
+    wait_quiet();
+    read_counters();
+
+    // Reads while counting
+    gap_percent = 20;
+    gap_max = 4;
+    focus_percent = 30;
+    start_generator(1500);
+    repeat (12)
+      cfg_read_check(ADDRESS_ORDERS + 16'(random_range(0, COUNTERS - 1)), value);
+
+    // Clear while counting
+    cfg_write_word(ADDRESS_CONTROL, 32'h0000_0001);
+    while (generator_budget > 0)
+      cfg_read_check(ADDRESS_ORDERS + 16'(random_range(0, COUNTERS - 1)), value);
+    wait_quiet();
+    read_counters();
+
+    // Bit 0 low does not clear
+    cfg_write_word(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+    read_counters();
+    cfg_read_exact(ADDRESS_CONTROL, 32'd0);
+
+    // Clear when quiet, then exact counts again
+    cfg_write_word(ADDRESS_CONTROL, 32'hA5A5_A5A5);
+    read_counters();
+    focus_percent = 50;
+    gap_percent = 0;
+    start_generator(250);
+    wait_quiet();
+    read_counters();
+  endtask
+
+  // MAIN
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace_account=%d", trace_account))
+      trace_account = -1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    repeat (8)
+      void'(next_random());
+    case (test_name)
+      "workload": watchdog_ns = 300000.0;
+      "random": watchdog_ns = 300000.0;
+      "tables": watchdog_ns = 300000.0;
+      "race": watchdog_ns = 300000.0;
+      "core_reset": watchdog_ns = 300000.0;
+      "cfg_reset": watchdog_ns = 200000.0;
+      "extremes": watchdog_ns = 200000.0;
+      "file": watchdog_ns = 300000.0;
+      "counters": watchdog_ns = 200000.0;
+      default: watchdog_ns = 1000.0;
+    endcase
+
+    initial_reset();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "tables": test_tables();
+      "race": test_race();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "extremes": test_extremes();
+      "file": test_file();
+      "counters": test_counters();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+    $display("FIGURE cycles %0d", core_cycle);
+    finish_run();
+  end
+endmodule
