@@ -123,20 +123,23 @@ module prc_issue
 
   // BANK SCHEDULE
   logic [1:0]                         bank_read_next;
-  logic [ENTRIES-1:0]                 writeback_want;
   logic [1:0]                         bank_writeback_want;
   logic [1:0]                         bank_register_go;
-  logic [ENTRIES-1:0]                 writeback_candidate;
+  logic [1:0]                         bank_candidate;
   logic                               writeback_go;
-  logic [2:0]                         writeback_pick;
   logic                               writeback_bank;
+  logic [2:0]                         writeback_pick;
   logic                               writeback_active_q;
   logic [2:0]                         writeback_entry_q;
   logic [1:0]                         last_was_writeback;
   logic [ENTRIES-1:0][4:0]            dirty_age;         // cycles since the oldest commit not yet in the bank
-  logic [3:0][ENTRIES-1:0]            pick_valid;
-  logic [3:0][ENTRIES-1:0][4:0]       pick_age;
-  logic [3:0][ENTRIES-1:0][2:0]       pick_entry;
+  logic [ENTRIES-1:0]                 prefer_want;
+  logic [1:0][3:0][ENTRIES-1:0]       pick_valid;
+  logic [1:0][3:0][ENTRIES-1:0][4:0]  pick_age;
+  logic [1:0][3:0][ENTRIES-1:0][2:0]  pick_entry;
+  logic [1:0]                         preferred_valid;   // oldest dirty entry of each bank, chosen a cycle ahead
+  logic [1:0][2:0]                    preferred_entry;
+  logic [1:0][4:0]                    preferred_age;
 
   // REGISTER ACCESS TO AN ACCOUNT
   logic [ENTRIES-1:0]                 hold_match;
@@ -336,17 +339,59 @@ module prc_issue
     end
   end
 
+  // Oldest unwritten commit first. Each bank's oldest dirty entry is chosen a cycle ahead by a tree of
+  // pairwise choices (a tie goes to the lower index), leaving out the entry being picked now and the one
+  // being written now, so that only a short choice between the two banks remains in front of the lanes.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      writeback_want[e] = entry_valid[e] && entry_dirty[e] && !(writeback_active_q && writeback_entry_q == 3'(e));
+      prefer_want[e] = entry_valid[e] && entry_dirty[e]
+                       && !(writeback_active_q && writeback_entry_q == 3'(e))
+                       && !(writeback_go && writeback_pick == 3'(e));
     end
-    bank_writeback_want = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (writeback_want[e] && !bank_read_next[entry_account[e][0]]) begin
-        bank_writeback_want[entry_account[e][0]] = 1'b1;
+    pick_valid = '0;
+    pick_age = '0;
+    pick_entry = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        pick_valid[b][0][e] = prefer_want[e] && entry_account[e][0] == 1'(b);
+        pick_age[b][0][e] = dirty_age[e];
+        pick_entry[b][0][e] = 3'(e);
+      end
+      for (int level = 1; level <= 3; level++) begin
+        for (int e = 0; e < (ENTRIES >> level); e++) begin
+          if (pick_valid[b][level-1][2*e]
+              && (!pick_valid[b][level-1][2*e+1] || pick_age[b][level-1][2*e] >= pick_age[b][level-1][2*e+1])) begin
+            pick_valid[b][level][e] = 1'b1;
+            pick_age[b][level][e] = pick_age[b][level-1][2*e];
+            pick_entry[b][level][e] = pick_entry[b][level-1][2*e];
+          end else begin
+            pick_valid[b][level][e] = pick_valid[b][level-1][2*e+1];
+            pick_age[b][level][e] = pick_age[b][level-1][2*e+1];
+            pick_entry[b][level][e] = pick_entry[b][level-1][2*e+1];
+          end
+        end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      preferred_valid <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        preferred_valid[b] <= pick_valid[b][3][0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      preferred_entry[b] <= pick_entry[b][3][0];
+      preferred_age[b] <= pick_age[b][3][0];
+    end
+  end
+
+  assign bank_writeback_want = preferred_valid & ~bank_read_next;
 
   // Register operations and write-backs take turns on a bank when both wait. A register read also keeps
   // clear of an issue read on the other bank, because both banks share the fill registers.
@@ -359,42 +404,19 @@ module prc_issue
   end
 
   assign bank_grant = |bank_register_go;
+  assign bank_candidate = bank_writeback_want & ~bank_register_go;
 
+  // Read port 2 is a single port, so the older of the two banks' choices goes.
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      writeback_candidate[e] = writeback_want[e] && !bank_read_next[entry_account[e][0]]
-                               && !bank_register_go[entry_account[e][0]];
+    if (bank_candidate[0] && (!bank_candidate[1] || preferred_age[0] >= preferred_age[1])) begin
+      writeback_bank = 1'b0;
+    end else begin
+      writeback_bank = 1'b1;
     end
   end
 
-  // Oldest unwritten commit first, as a tree of pairwise choices; a tie goes to the lower index.
-  always_comb begin
-    pick_valid = '0;
-    pick_age = '0;
-    pick_entry = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      pick_valid[0][e] = writeback_candidate[e];
-      pick_age[0][e] = dirty_age[e];
-      pick_entry[0][e] = 3'(e);
-    end
-    for (int level = 1; level <= 3; level++) begin
-      for (int e = 0; e < (ENTRIES >> level); e++) begin
-        if (pick_valid[level-1][2*e] && (!pick_valid[level-1][2*e+1] || pick_age[level-1][2*e] >= pick_age[level-1][2*e+1])) begin
-          pick_valid[level][e] = 1'b1;
-          pick_age[level][e] = pick_age[level-1][2*e];
-          pick_entry[level][e] = pick_entry[level-1][2*e];
-        end else begin
-          pick_valid[level][e] = pick_valid[level-1][2*e+1];
-          pick_age[level][e] = pick_age[level-1][2*e+1];
-          pick_entry[level][e] = pick_entry[level-1][2*e+1];
-        end
-      end
-    end
-    writeback_pick = pick_entry[3][0];
-  end
-
-  assign writeback_go = |writeback_candidate;
-  assign writeback_bank = entry_account[writeback_pick][0];
+  assign writeback_go = |bank_candidate;
+  assign writeback_pick = preferred_entry[writeback_bank];
   assign writeback_entry = writeback_pick;
 
   always_ff @(posedge clk) begin
@@ -486,6 +508,13 @@ module prc_issue
   assign count_accept = decided && accept;
   assign count_reject = decided && !accept;
   assign count_cancel = decided && stage_cancel[10];
-  assign count_stall = ord_valid && !ready_q && !stage_valid[1] && !check_ok;
+  // Registered, because the check starts at the order pins and the counter's adder would follow it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_stall <= 1'b0;
+    end else begin
+      count_stall <= ord_valid && !ready_q && !stage_valid[1] && !check_ok;
+    end
+  end
 
 endmodule
