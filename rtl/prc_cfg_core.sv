@@ -64,8 +64,12 @@ module prc_cfg_core
     TABLE_ACCOUNT
   } table_t;
 
+  // Three cfg_clk cycles (30 ns) in core_clk cycles, with margin: 36 x 914 ps = 32.9 ns.
+  localparam int GUARD_CYCLES = 36;
+
   state_t                             state;
   state_t                             state_next;
+  logic [5:0]                         guard;             // no take until the cfg side has seen done fall
 
   logic                               request_sync;
   logic                               parity_sync;
@@ -113,7 +117,7 @@ module prc_cfg_core
   assign is_credit = request_address[15:9] == 7'b0010000;
   assign is_account = request_address[15:14] == 2'b01 && request_address[4:0] <= 5'd16;
 
-  assign take = state == IDLE && request_sync;
+  assign take = state == IDLE && request_sync && guard == '0;
 
   // Address and data are stable while the synchronized request is high.
   always_ff @(posedge clk) begin
@@ -180,6 +184,18 @@ module prc_cfg_core
         state_next = IDLE;
       end
     endcase
+  end
+
+  // For up to three cfg_clk cycles after done falls, or after a core reset, the cfg side can still act on
+  // a done level of the last request, so a new take could change the parity and read data under it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      guard <= 6'(GUARD_CYCLES);
+    end else if (state == DONE && state_next == IDLE) begin
+      guard <= 6'(GUARD_CYCLES);
+    end else if (guard != '0) begin
+      guard <= guard - 6'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
