@@ -251,8 +251,9 @@ Handshake
   as a new request, with the address and data then on the port.
 - The access time is not fixed. It includes two synchronizer crossings each way (two cycles of the receiving clock per
   crossing) and the core's work. The core needs a few cycles for a register or a table word, while an account word
-  also waits for the orders already transferred on that account to finish and be written back. After an ack, one more
-  crossing passes before the next request is taken.
+  also waits for the orders already transferred on that account to finish and be written back. After the core's done
+  falls, and after a core reset, the core takes no request for 36 core_clk cycles (32.9 ns), so that the cfg side has
+  seen the last done end before a new request can change the read data.
 - Writes to read-only or unused addresses are acknowledged and change nothing. Reads of unused addresses return 0.
 
 Register map
@@ -432,13 +433,14 @@ Core reset alone
   An accepted order whose cycle T + 10 came 32 or more cycles before the domain entered reset is always included. Later
   ones may or may not be.
 - The counters read 0.
-- A register access in progress gets no ``cfg_ack`` while the core is in reset and completes after it. An access that
-  the core performed before the reset may be performed a second time after it. A write then lands twice with the same
+- A register access in progress gets no ``cfg_ack`` while the core is in reset and completes after it. The one
+  exception is an access that the core completed just before the reset: its acknowledge can still arrive in the first
+  cfg_clk cycles of the reset. An access that the core performed before the reset may be performed a second time after
+  it. A write then lands twice with the same
   data, a counter clear also clears what was counted in the first cycles after the reset, and a read returns the value
   of either performance. A request raised while the core is in reset waits and completes after it.
 - In the first cycle after reset an order on the pins is checked, and it can be transferred in the next cycle, as on
-  idle pins. A register request that is waiting is taken about two core cycles later, once its request level has
-  crossed again.
+  idle pins. A register request that is waiting is taken 36 core cycles later, when the take guard has run out.
 
 cfg reset alone
 ---------------

@@ -375,21 +375,27 @@ side. Each holding register is stable for as long as the other side may read it,
 
 The cfg side has three states:
 
-- IDLE. On ``cfg_req`` with ``busy_sync`` low, it latches ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
+- IDLE. On ``cfg_req``, it latches ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, toggles its request parity and raises
   ``xreq``.
-- REQ. When ``done_sync`` rises, it captures the read data, raises ``cfg_ack`` for one cycle with ``cfg_rdata`` and
-  lowers ``xreq``.
+- REQ. When ``done_sync`` is high and the core's ``done_parity`` equals its own parity, it captures the read data, raises
+  ``cfg_ack`` for one cycle with ``cfg_rdata`` and lowers ``xreq``.
 - WAIT. When ``busy_sync`` reads low, it returns to IDLE.
 
-The core side takes a request on a rising ``xreq_sync`` while it is idle. It latches address, data and the write bit,
-sets ``busy``, performs the access, then sets ``done`` and holds the read data. When ``xreq_sync`` is low again it
-clears ``busy`` and ``done``.
+The core side takes a request when ``xreq_sync`` is high, it is idle and its take guard has run out. It latches address,
+data, the write bit and the parity, sets ``busy``, performs the access, then sets ``done`` and holds the read data and
+``done_parity``. It leaves done when ``xreq_sync`` is low, or when the parity, through its own synchronizer, differs from
+the one it latched (a newer request whose low phase it did not see during a core reset). Leaving done clears ``busy`` and
+``done`` and starts the take guard of 36 core_clk cycles, three cfg_clk cycles with margin, in which the cfg side may
+still read the last done.
 
 Reset values make the handshake safe across independent resets. ``xreq`` and the core's ``xreq_sync`` reset to 0, and
-the core's ``busy`` and ``done`` to 0. In the cfg domain the ``busy`` synchronizer resets to 1 and the ``done``
-synchronizer to 0, and the cfg side leaves reset in WAIT. After a cfg reset the cfg side therefore takes nothing new
-until the core's idle level has crossed, so it cannot mistake the done of an older request for that of the new one.
-After a core reset a request that is still raised shows as a new rising edge and is taken again.
+the core's ``busy`` and ``done`` to 0. A core reset also starts the take guard. In the cfg domain the ``busy``
+synchronizer resets to 1 and the ``done`` synchronizer to 0, and the cfg side leaves reset in WAIT. After a cfg reset the
+cfg side therefore takes nothing new until the core's idle level has crossed. A core reset can drop ``busy`` before the
+core has seen the request fall, and the core then takes the request again. The parity keeps the done of such a repeat
+from acknowledging a later request, and the guard keeps a new take from changing the read data while the cfg side may
+still act on the last done. ``cfg_ack`` is its flop gated by the cfg domain's synchronized reset, so no acknowledge is
+given in the cycle in which a cfg reset takes effect.
 
 Performing an access
 --------------------
@@ -763,10 +769,92 @@ tested. Only the 16-lane design exists.
 Protocol models
 ===============
 
-The register-port handshake and the file pipeline are model-checked in Murphi by ``make model``, which runs outside CI.
-The handshake model holds the cfg side, the core side, the synchronizers and both resets at any time, and treats a
-message that a state does not expect as an error. The pipeline model follows the file cycle by cycle, with the check,
-the entry states, write-back, the bank port schedule and account-row register accesses, and only the stalls and
-bypasses stated here. Both check ownership, data, order and deadlock.
+The register-port handshake and the in-flight file pipeline are model-checked in Murphi by ``make model``, which runs
+outside CI. Each verifier is built with ``cc -O2 -mcx16``, runs on two threads and fails past 300 s. The same target runs
+four copies with one rule broken on purpose, and each copy must stop on the check named for it. Both models are at the
+smallest size at which requests collide, idle fields are undefined, and liveness is checked with resets stopped.
 
-The models' results, and what each leaves out, are recorded here once both have run.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 8 50
+
+   * - model
+     - states
+     - time
+     - result
+   * - handshake
+     - 219,063
+     - 9 s
+     - pass, seven covers hit
+   * - file pipeline
+     - 749,784
+     - 129 s
+     - pass, ten covers hit
+   * - handshake, parity ignored by the cfg side
+     - 71,987
+     - 1 s
+     - fails as intended: stale acknowledge
+   * - handshake, take guard of two cfg_clk cycles
+     - 20,926
+     - 0 s
+     - fails as intended: read data changes while the cfg side captures it
+   * - handshake, ``cfg_ack`` not gated by the reset
+     - 8,608
+     - 0 s
+     - fails as intended: ``cfg_ack`` high in cfg reset
+   * - file pipeline, spacing at age 4
+     - 88,183
+     - 2 s
+     - fails as intended: add reads a stale vector
+
+The figures come from ``make model`` on the commit that added the take guard.
+
+Register-port handshake
+-----------------------
+
+The handshake model holds the master, the cfg side with its request parity, the core side with the parity it latched,
+and the four two-flop synchronizers, each a pair of flops in the receiving clock that may resolve late once. Either reset
+falls at any edge. It checks that every acknowledge belongs to the master's current request and carries its result,
+that an executed request is the current one or one given up at a reset, that qualified data is stable when it is
+sampled, that ``cfg_ack`` is low in cfg reset, and that every request completes once resets stop.
+
+The model found that request parity alone is not enough. After done falls, the cfg side can still act on done_sync for
+up to three cfg_clk edges, while a core that was reset may already have taken the request again and reloaded its read
+data, or taken a newer request and changed done_parity. In the shortest case the core completes request R, a core reset
+follows, the core takes R again after the reset and reloads its read data, and the cfg side acknowledges R from the first
+done while the read data is changing. We therefore added a take guard. After done falls, on leaving done or at a core
+reset, the core takes no request for 36 core_clk cycles (32.9 ns, three cfg_clk cycles with margin). With the guard the
+model passes, and with a guard of two cfg_clk cycles it fails again. The guard rests on the func clocks, so the ratio of
+the two clock periods must not exceed the one it is sized for.
+
+The model also reaches these outcomes, which the interface states:
+
+- A request that the core completed just before a core reset can be acknowledged while the core is in reset.
+- Such a request can be executed once more after its acknowledge, and the repeat's done is ignored.
+- A request that the master gave up at a cfg reset can still be executed.
+
+In-flight file pipeline
+-----------------------
+
+The pipeline model runs the check, the file and the bank port cycle by cycle with two accounts in one bank, two entries
+and one register write to an account row. Rows are abstract (a count of accepted orders and one limit bit). It checks
+ownership (at most one entry per account, every order in flight owns its entry), data (entry or bank plus the orders in
+flight equal the reference, and every commit reaches the bank within 32 cycles), order (each add reads its
+predecessor's commit, each order sees the limit in force at its transfer) and deadlock.
+
+The model found one case that the register-access rules left open. An access frees the clean idle entry of its account
+in the cycle in which a transfer allocates that entry to another account, because the check chose it before the take was
+visible. The allocation wins, and the free applies only to an entry that still holds the access's account. The RTL
+applies the allocation after the free.
+
+What the models leave out:
+
+- the decision FIFO credit, the risk and credit tables and the second bank;
+- a third account or entry, so file-full stalls, queued write-backs and the 32-cycle bound at eight entries are not
+  reached;
+- register reads of an account row, and register writes to a vector word;
+- a metastable done_parity that resolves differently in the several flops that the acknowledge decision feeds.
+
+A register write to a vector word that the core executes again after a core reset overwrites that scenario's value, so
+orders decided between the two executions lose their part of it. Orders in flight at the reset are lost as well, so we
+leave this as stated in the interface.
