@@ -1,0 +1,129 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# DESIGN
+TOP := smew_prc
+RTL_FILES ?= rtl/prc_pkg.sv $(filter-out rtl/prc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256
+CORE_PERIOD_PS := 914
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# FLOORPLAN
+# CORE_WIDTH and CORE_HEIGHT (um) fix the outline; left empty, it follows the
+# synthesised area.
+CORE_UTILIZATION ?= 0.54
+CORE_ASPECT ?= 1.4
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+
+# RUNS
+THREADS ?= 8
+FLOW_DIR ?= build/flow
+SIGNOFF_DIR ?= build/signoff
+CONFIG := signoff/smew_prc.toml
+
+export TOP RTL_FILES MACROS CORE_PERIOD_PS PLATFORM_DIR CORE_UTILIZATION CORE_ASPECT \
+  CORE_WIDTH CORE_HEIGHT THREADS FLOW_DIR
+export FLOW_SOURCE := flow
+
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+COMMON := flow/setup.tcl flow/func.sdc flow/scan_enable.sdc
+
+.PHONY: all synth floorplan pdn place cts grt route final gds ci-flow early bench model signoff clean-flow FORCE
+
+all: gds
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+# STAMPS
+# A stage runs again only when the content of its inputs or settings changes.
+# Each stamp holds their hashes and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Each run keeps its log under logs/history, with its time and peak memory.
+define run_logged
+	@mkdir -p $(LOGS)/history
+	@echo "$(1): started $$(date '+%F %T')"
+	/usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -o $(LOGS)/$(1).time $(2) 2>&1 | tee $(LOGS)/$(1).log > /dev/null
+	@cat $(LOGS)/$(1).time | tee -a $(LOGS)/$(1).log
+	@cp $(LOGS)/$(1).log $(LOGS)/history/$(1)-$$(date +%Y%m%d-%H%M%S).log
+endef
+
+define openroad_stage
+	$(call run_logged,$(1),env STAGE=$(1) openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(1).tcl)
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script,$(TOP) $(MACROS) $(CORE_PERIOD_PS))
+
+$(FLOW_DIR)/synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(FLOW_DIR)/reports/synth
+	$(call run_logged,synth,env STAGE_REPORTS=$(FLOW_DIR)/reports/synth SYNTH_NETLIST=$@.tmp yosys -q -c flow/synth.tcl)
+	@mv $@.tmp $@
+
+# LAYOUT STAGES
+$(STAMPS)/floorplan.sha: $(FLOW_DIR)/synth.v FORCE
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT))
+
+$(STAMPS)/pdn.sha: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,)
+
+$(STAMPS)/place.sha: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stamp,$< $(COMMON) flow/place.tcl flow/scan.tcl,)
+
+$(STAMPS)/cts.sha: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,$< $(COMMON) flow/cts.tcl,)
+
+$(STAMPS)/grt.sha: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,$< $(COMMON) flow/grt.tcl,)
+
+$(STAMPS)/route.sha: $(FLOW_DIR)/grt.odb FORCE
+	$(call stamp,$< $(COMMON) flow/route.tcl,)
+
+$(STAMPS)/final.sha: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$< $(COMMON) flow/final.tcl,)
+
+$(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
+	$(call openroad_stage,$*)
+
+$(STAMPS)/gds.sha: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/final.def flow/gds.py,)
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
+	$(call run_logged,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@.tmp)
+	@mv $@.tmp $@
+
+# CHECKS
+# The flow through global placement, held to its constraints, macros and supplies.
+ci-flow: $(FLOW_DIR)/place.odb
+	$(call run_logged,check,env STAGE=check openroad -threads $(THREADS) -no_init -no_splash -exit flow/check.tcl)
+
+early: $(FLOW_DIR)/place.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place.odb --out $(SIGNOFF_DIR)/smew_prc.early
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/smew_prc.bench
+
+model:
+	$(MAKE) -C model/murphi
+
+signoff: gds
+	signoff run $(CONFIG)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,85 @@
+include = "signoff/smew_prc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# MACROS
+# The kit ships fakeram7_64x256 with an empty model, so our own stands in.
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.sv"]
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["flow/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/shift.sdc"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace every flop and sixteen chains are stitched by location after global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request"]
+reason = "register-port request level from cfg_clk into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_parity"]
+to = ["u_cfg_core.u_parity_sync.stage1"]
+reason = "request parity from cfg_clk into core_clk, compared after the request is taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_parity", "u_cfg_port.request_write", "u_cfg_port.request_address", "u_cfg_port.request_wdata"]
+reason = "held by the cfg side while the request is high; the core latches them when it takes the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.busy", "u_cfg_core.done"]
+reason = "busy and done levels from core_clk into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_core.done_parity", "u_cfg_core.read_data"]
+reason = "held by the core while done is high; the cfg side captures them when the synchronized done ends the request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "raw resets, each into the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flop takes its scan input, so the raw resets reach no register"
+
+# POWER
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 1.8
+macro_mw.fakeram7_64x256 = 2.2
