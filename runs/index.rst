@@ -1,0 +1,41 @@
+====
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is at the SS corner with 5% OCV and the
+specification's uncertainty, from the stage's own report. Placement figures use estimated parasitics and ideal
+clocks. Area counts standard cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 300cdbb
+     - place
+     - -306.4
+     - -48,487
+     - -5.6 (ideal clock)
+     - not routed
+     - not run
+     - 22,108
+     - r01_first_placement.rst
+   * - r02
+     - 63c675a
+     - place
+     - +4.8
+     - 0
+     - -4.9 (ideal clock)
+     - not routed
+     - not run
+     - 22,100
+     - r02_placement_met.rst
