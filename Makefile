@@ -108,13 +108,64 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 	$(call run_logged,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@.tmp)
 	@mv $@.tmp $@
 
-# CHECKS
-# The flow through global placement, held to its constraints, macros and supplies.
+# OWN CHECKS
+# What the sign-off command does not measure. Each script fails when it cannot run.
+CHECKS_DIR ?= build/checks
+OPENROAD_SCRIPT := openroad -no_init -no_splash -exit
+
+.PHONY: checks check-floorplan vt-mix forwarding-nets clock-report scan-shift reset-xcheck
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	@mkdir -p $(CHECKS_DIR)
+	ODB=$< $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl | tee $(CHECKS_DIR)/check_floorplan.txt
+
+vt-mix: $(FLOW_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	ODB=$< $(OPENROAD_SCRIPT) scripts/vt_mix.tcl | tee $(CHECKS_DIR)/vt_mix.txt
+
+forwarding-nets: $(FLOW_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	ODB=$< $(OPENROAD_SCRIPT) scripts/forwarding_nets.tcl | tee $(CHECKS_DIR)/forwarding_nets.txt
+
+clock-report: $(FLOW_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	ODB=$< SPEF=$(FLOW_DIR)/final.spef CHECKS_DIR=$(CHECKS_DIR) $(OPENROAD_SCRIPT) scripts/clock_report.tcl | tee $(CHECKS_DIR)/clock_report.txt
+
+scan-shift: $(FLOW_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	scripts/scan_shift --netlist $(FLOW_DIR)/final.v --out $(CHECKS_DIR)/scan_shift | tee $(CHECKS_DIR)/scan_shift.txt
+
+reset-xcheck: $(FLOW_DIR)/synth.v
+	@mkdir -p $(CHECKS_DIR)
+	scripts/reset_xcheck --netlist $< --out $(CHECKS_DIR)/reset_xcheck | tee $(CHECKS_DIR)/reset_xcheck.txt
+
+checks: check-floorplan vt-mix forwarding-nets clock-report scan-shift reset-xcheck
+
+# CI
+# Each step ends with a line that .ci/run counts.
+.PHONY: ci ci-bench ci-flow ci-early ci-floorplan
+
+ci: ci-bench ci-flow ci-early ci-floorplan
+
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/smew_prc.bench
+	@echo "ci step $@ passed"
+
+# The flow through placement, held to its constraints, macros and supplies.
 ci-flow: $(FLOW_DIR)/place.odb
 	$(call run_logged,check,env STAGE=check openroad -threads $(THREADS) -no_init -no_splash -exit flow/check.tcl)
+	@echo "ci step $@ passed"
+
+ci-early: $(FLOW_DIR)/place.odb
+	signoff run $(CONFIG) --early $< --out $(SIGNOFF_DIR)/smew_prc.early
+	@echo "ci step $@ passed"
+
+ci-floorplan: $(FLOW_DIR)/place.odb
+	ODB=$< $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl
+	@echo "ci step $@ passed"
 
 early: $(FLOW_DIR)/place.odb
-	signoff run $(CONFIG) --early $(FLOW_DIR)/place.odb --out $(SIGNOFF_DIR)/smew_prc.early
+	signoff run $(CONFIG) --early $< --out $(SIGNOFF_DIR)/smew_prc.early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/smew_prc.bench
@@ -123,7 +174,8 @@ model:
 	$(MAKE) -C model/murphi
 
 signoff: gds
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/smew_prc
+	$(MAKE) -k checks
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
