@@ -575,15 +575,32 @@ over the core area. The macros take 6 x 16.72 x 84.0 + 3 x 16.72 x 42.0 + 33.25 
    core width  = sqrt(1.4 x A)
    core height = core width / 1.4
 
-The outline is fixed from the standard-cell area of the first full synthesis.
+The outline is fixed from the standard-cell area of the first full synthesis. Synthesis at SS gives 73,660 cells
+and 8,887 um\ :sup:`2` of standard cells (RTL 7111020), so the core is 38,799 um\ :sup:`2`, and on the site and M5
+pitch grid it is 233.280 x 166.320 um (1.403:1, 54.1%). The die adds 2.16 um on each side, a whole number of rows and
+of M4 and M5 pitches, for 237.600 x 170.640 um.
 
-The die extends the core by 2 um on each side for pin access and row ends.
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 233.280
+     - 166.320
+     - 38,799
+   * - die
+     - 237.600
+     - 170.640
+     - 40,544
 
 The north band needs at least 200.3 um of width: the credit macro (33.25 um), a channel of at least 10 um, three bank
 pairs of 2 x 16.72 + 10 = 43.44 um, a second channel of at least 10 um and the risk column (16.72 um). At 1.4:1 that
 width needs a core of 28,660 um\ :sup:`2`, which the utilization gives for any cell area above about 3,400
-um\ :sup:`2`. The planned 50,000 cells come to well above that, so the utilization sets the outline and the band takes
-the spare width in its two outer channels. The core is then at least 143 um high, which leaves at least 59 um under the
+um\ :sup:`2`. The synthesized cell area is well above that, so the utilization sets the outline, and the five channels of
+the band share the spare width equally (16.6 um each). The core is then at least 143 um high, which leaves at least 59 um under the
 84 um band for lanes and control, and at least 17 um under the 126 um risk column for the decision queue.
 
 Macro placement
@@ -761,9 +778,12 @@ Threshold voltages
 Sizing parameter
 ================
 
-``LANES`` in ``prc_pkg`` sets the number of scenario lanes. We chose 16. The requirements accept 8 to 16, and at 8 each
-order would take the grid in two beats and both rates would halve. The 8-lane variant is not built, synthesized or
-tested. Only the 16-lane design exists.
+``LANES`` in ``prc_pkg`` sets the number of scenario lanes. The requirements accept 8 to 16, and at 8 each order would
+take the grid in two beats and both rates would halve. The first full synthesis at 16 lanes gave 73,660 cells, and after
+placement with scan flops, taps and repair the block holds 75,314 standard cells besides taps (run r02). That is above
+the estimate of about 50,000 but within the specification's ceiling of 100,000, and 8 lanes would miss both rates, so
+we keep 16. A lane is about 2,200 cells, mostly its 176 file flops and their two read ports. The 8-lane variant is not
+built, synthesized or tested.
 
 
 Protocol models
