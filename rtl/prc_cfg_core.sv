@@ -48,11 +48,12 @@ module prc_cfg_core
   input  logic                        count_stall
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     HOLD,
     READ,
     READ_WAIT,
+    EXTRACT,
     WRITE,
     WRITE_WAIT,
     DONE
@@ -163,8 +164,15 @@ module prc_cfg_core
       end
       READ_WAIT: begin
         if (read_wait == 2'd2) begin
-          state_next = latched_write ? WRITE : DONE;
+          if (latched_write) begin
+            state_next = WRITE;
+          end else begin
+            state_next = EXTRACT;
+          end
         end
+      end
+      EXTRACT: begin
+        state_next = DONE;
       end
       WRITE: begin
         if (bank_grant || risk_grant || credit_grant) begin
@@ -232,7 +240,7 @@ module prc_cfg_core
   assign credit_request_write = state == WRITE;
   assign credit_request_row = latched_address[8:3];
 
-  // WORD SELECT AND MERGE
+  // ROW SOURCE
   always_comb begin
     case (latched_table)
       TABLE_RISK: source_row = {{(ROW_BITS - RISK_BITS){1'b0}}, risk_row};
@@ -241,14 +249,13 @@ module prc_cfg_core
     endcase
   end
 
+  // WORD MERGE
   always_comb begin
-    word_read = '0;
     merged_row = source_row;
     case (latched_table)
       TABLE_RISK: begin
         for (int w = 0; w < 8; w++) begin
           if (latched_address[2:0] == 3'(w)) begin
-            word_read = {4'b0, source_row[24*w+12 +: 12], 4'b0, source_row[24*w +: 12]};
             merged_row[24*w +: 12] = latched_wdata[11:0];
             merged_row[24*w+12 +: 12] = latched_wdata[27:16];
           end
@@ -257,7 +264,6 @@ module prc_cfg_core
       TABLE_CREDIT: begin
         for (int w = 0; w < 8; w++) begin
           if (latched_address[2:0] == 3'(w)) begin
-            word_read = source_row[32*w +: 32];
             merged_row[32*w +: 32] = latched_wdata;
           end
         end
@@ -265,13 +271,43 @@ module prc_cfg_core
       default: begin
         for (int w = 0; w < 16; w++) begin
           if (latched_address[4:0] == 5'(w)) begin
-            word_read = {10'b0, source_row[22*w +: 22]};
             merged_row[22*w +: 22] = latched_wdata[21:0];
           end
         end
         if (latched_address[4:0] == 5'd16) begin
-          word_read = {4'b0, source_row[LIMIT_LSB +: 28]};
           merged_row[LIMIT_LSB +: 28] = latched_wdata[27:0];
+        end
+      end
+    endcase
+  end
+
+  // WORD SELECT
+  // From the holding register, a cycle after the row arrived, because the tables' output registers lie far apart.
+  always_comb begin
+    word_read = '0;
+    case (latched_table)
+      TABLE_RISK: begin
+        for (int w = 0; w < 8; w++) begin
+          if (latched_address[2:0] == 3'(w)) begin
+            word_read = {4'b0, register_row[24*w+12 +: 12], 4'b0, register_row[24*w +: 12]};
+          end
+        end
+      end
+      TABLE_CREDIT: begin
+        for (int w = 0; w < 8; w++) begin
+          if (latched_address[2:0] == 3'(w)) begin
+            word_read = register_row[32*w +: 32];
+          end
+        end
+      end
+      default: begin
+        for (int w = 0; w < 16; w++) begin
+          if (latched_address[4:0] == 5'(w)) begin
+            word_read = {10'b0, register_row[22*w +: 22]};
+          end
+        end
+        if (latched_address[4:0] == 5'd16) begin
+          word_read = {4'b0, register_row[LIMIT_LSB +: 28]};
         end
       end
     endcase
@@ -281,7 +317,7 @@ module prc_cfg_core
   // Owned by the register port alone, so order reads between the read and the write cannot disturb it.
   always_ff @(posedge clk) begin
     if (state == READ_WAIT && read_wait == 2'd2) begin
-      register_row <= merged_row;
+      register_row <= latched_write ? merged_row : source_row;
     end
   end
 
@@ -304,7 +340,7 @@ module prc_cfg_core
     if (take) begin
       done_parity <= request_parity;
       read_data <= (is_control && !request_write) ? control_data : '0;
-    end else if (state == READ_WAIT && read_wait == 2'd2 && !latched_write) begin
+    end else if (state == EXTRACT) begin
       read_data <= word_read;
     end
   end
