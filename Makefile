@@ -108,6 +108,18 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 	$(call run_logged,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@.tmp)
 	@mv $@.tmp $@
 
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, SPEF, SDC per mode and a Liberty model per corner.
+VIEWS_DIR ?= build/views
+
+.PHONY: views
+
+views: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_logged,views_slow,env STAGE=views VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit flow/views.tcl)
+	$(call run_logged,views_fast,env STAGE=views VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit flow/views.tcl)
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/smew_prc.gds
+
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when it cannot run.
 CHECKS_DIR ?= build/checks
@@ -173,7 +185,7 @@ bench:
 model:
 	$(MAKE) -C model/murphi
 
-signoff: gds
+signoff: views
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/smew_prc
 	$(MAKE) -k checks
 
