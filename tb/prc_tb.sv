@@ -121,7 +121,6 @@ module prc_tb;
   int outstanding = 0;
   int max_latency = 0;
   longint last_transfer_cycle [ACCOUNTS];
-  longint last_any_transfer_cycle = -1;
 
   // Counter events: early at the first cycle in which the design may count, late at the last.
   longint events_early [COUNTERS];
@@ -145,7 +144,6 @@ module prc_tb;
 
   longint cfg_fall_cycle = -1000;
   longint cfg_rise_cycle = -1000;
-  bit cfg_in_reset = 1'b1;
 
   // Register access seen from the core side, for counter bounds and race windows
   bit request_open = 1'b0;
@@ -395,7 +393,6 @@ module prc_tb;
     phase_transfers++;
     orders_transferred++;
     outstanding++;
-    last_any_transfer_cycle = core_cycle;
     count_event(0, 1'b1, 1'b1);
     if (outstanding > DECISION_SLOTS)
       report_error($sformatf("%0d orders in flight, more than the %0d decision slots", outstanding, DECISION_SLOTS));
@@ -416,7 +413,7 @@ module prc_tb;
       race_transfer_cycle = core_cycle;
       count_event(1, 1'b1, 1'b0);
       count_event(2, 1'b1, 1'b0);
-      count_event(3, order.quantity < 0, 1'b0);
+      count_event(3, $signed(order.quantity) < 0, 1'b0);
     end
     else begin
       if (!order_known(order))
@@ -433,7 +430,7 @@ module prc_tb;
       end
       count_event(1, expectation.expected.accept, 1'b0);
       count_event(2, !expectation.expected.accept, 1'b0);
-      count_event(3, order.quantity < 0, 1'b0);
+      count_event(3, $signed(order.quantity) < 0, 1'b0);
     end
     expectations.push_back(expectation);
     while (commit_log.size() > 0 && commit_log[0].commit_cycle < core_cycle - 600)
@@ -471,7 +468,7 @@ module prc_tb;
 
     count_event(1, 1'b0, seen.accept);
     count_event(2, 1'b0, !seen.accept);
-    count_event(3, 1'b0, expectation.order.quantity < 0);
+    count_event(3, 1'b0, $signed(expectation.order.quantity) < 0);
     decisions_checked++;
     if (seen.accept && seen.reason == REASON_RELEASE)
       decisions_released++;
@@ -628,6 +625,8 @@ module prc_tb;
   longint access_low [COUNTERS];
   longint access_high [COUNTERS];
   int cfg_timeout_cycles = 400;
+  int cfg_latency_cycles = 16;                    // synchronizers, the entry's last write-back and a few free cycles
+  longint longest_access = 0;
 
   task automatic cfg_drive_point();
     if ($realtime != cfg_drive_time) begin
@@ -640,7 +639,9 @@ module prc_tb;
   task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
     int waited;
+    longint raise_cycle;
     cfg_drive_point();
+    raise_cycle = core_cycle;
     cfg_req = 1'b1;
     cfg_write = write;
     cfg_addr = address;
@@ -664,6 +665,11 @@ module prc_tb;
     access_ack_cycle = ack_seen_cycle;
     access_low = request_low;
     access_high = ack_high;
+    if (access_ack_cycle - access_request_cycle > longest_access && core_fall_cycle < access_request_cycle - 200)
+      longest_access = access_ack_cycle - access_request_cycle;
+    if (waited > cfg_latency_cycles && core_fall_cycle < raise_cycle - 100 && cfg_fall_cycle < cfg_cycle - waited - 40)
+      report_error($sformatf("register %s of address 0x%04h took %0d cfg cycles (at most %0d expected)",
+                             write ? "write" : "read", address, waited, cfg_latency_cycles));
     if (write && cfg_rdata !== 32'd0)
       report_error($sformatf("cfg_rdata 0x%08h in the acknowledge of a write to 0x%04h (0 expected)", cfg_rdata, address));
     @(posedge cfg_clk);
@@ -883,7 +889,7 @@ module prc_tb;
   endtask
 
   // RESETS
-  task automatic core_reset_pulse(input int cycles);
+  task automatic core_reset_assert();
     @(negedge core_clk);
     #(core_period_ns * 0.05 * real'(random_range(1, 9)));
     core_rst_n = 1'b0;
@@ -891,18 +897,26 @@ module prc_tb;
     core_fall_cycle = core_cycle;
     core_fall_time = $realtime;
     base_high = events_late;
-    repeat (cycles)
-      @(negedge core_clk);
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge core_clk);
     #(core_period_ns * 0.05 * real'(random_range(1, 9)));
     core_rst_n = 1'b1;
     core_rise_cycle = core_cycle;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    core_reset_assert();
+    repeat (cycles - 1)
+      @(negedge core_clk);
+    core_reset_release();
   endtask
 
   task automatic cfg_reset_assert();
     @(negedge cfg_clk);
     #(0.5 * real'(random_range(1, 9)));
     cfg_rst_n = 1'b0;
-    cfg_in_reset = 1'b1;
     cfg_fall_cycle = cfg_cycle;
   endtask
 
@@ -911,7 +925,6 @@ module prc_tb;
     #(0.5 * real'(random_range(1, 9)));
     cfg_rst_n = 1'b1;
     cfg_rise_cycle = cfg_cycle;
-    cfg_in_reset = 1'b0;
   endtask
 
   task automatic initial_reset();
@@ -937,7 +950,6 @@ module prc_tb;
     core_fall_cycle = -1000;
     core_rise_cycle = -1000;
     core_in_reset = 1'b0;
-    cfg_in_reset = 1'b0;
     repeat (4)
       @(posedge cfg_clk);
     monitor_on = 1'b1;
@@ -948,9 +960,9 @@ module prc_tb;
     if (run_finished)
       return;
     run_finished = 1'b1;
-    $display("SUMMARY test %s seed %0d: %0d orders transferred, %0d decisions checked (%0d accepted, %0d released, %0d rejected), %0d register accesses, %0d core cycles",
+    $display("SUMMARY test %s seed %0d: %0d orders transferred, %0d decisions checked (%0d accepted, %0d released, %0d rejected), %0d register accesses (longest %0d core cycles), %0d core cycles",
              test_name, seed, orders_transferred, decisions_checked, decisions_accepted, decisions_released,
-             decisions_rejected, register_accesses, core_cycle);
+             decisions_rejected, register_accesses, longest_access, core_cycle);
     if (error_count == 0 && decisions_checked == 0)
       report_error("no decision was checked");
     if (error_count == 0) begin
@@ -1528,6 +1540,7 @@ module prc_tb;
   // TEST CFG RESET
   task automatic test_cfg_reset();
     logic [15:0] address;
+    logic [15:0] other_address;
     logic [31:0] old_view;
     logic [31:0] new_data;
     logic [31:0] value;
@@ -1624,6 +1637,52 @@ module prc_tb;
     end
     stop_generator();
     wait_quiet();
+
+    // A write is cut by a cfg reset while the core leaves its own reset, and the master then drives other values.
+    // The release sweeps across the cut, so some take lands after the bus has changed. Whatever lands must be
+    // the request's own word.
+    for (int k = 0; k < 16; k++) begin
+      address = k % 2 == 0 ? risk_address(spare_risk, k % 4) : account_address(spare_account, k % 8);
+      other_address = k % 2 == 0 ? risk_address(spare_risk, 4 + k % 4) : account_address(spare_account, 8 + k % 8);
+      old_view = register_read(address);
+      new_data = k % 2 == 0 ? risk_row_word(realistic_risk_row(), 0) : account_word(realistic_account_row(0), k % 8);
+      core_reset_assert();
+      wait_core_cycles(4);
+      cfg_drive_point();
+      fork
+        begin
+          #(4.0 + 3.0 * real'(k));
+          core_reset_release();
+        end
+      join_none
+      repeat (3)
+        @(posedge cfg_clk);
+      #(CFG_DRIVE_DELAY_NS);
+      cfg_req = 1'b1;
+      cfg_write = 1'b1;
+      cfg_addr = address;
+      cfg_wdata = new_data;
+      repeat (2)
+        @(negedge cfg_clk);
+      cfg_reset_assert();
+      @(posedge cfg_clk);
+      #(CFG_DRIVE_DELAY_NS);
+      cfg_req = 1'b0;
+      cfg_addr = other_address;
+      cfg_wdata = 32'(next_random());
+      repeat (4)
+        @(negedge cfg_clk);
+      cfg_reset_release();
+      wait_core_cycles(60);
+      cfg_drive_time = -1.0;
+      cfg_access(1'b0, address, 32'd0, value);
+      if (value === new_data)
+        register_write(address, new_data);
+      else if (value !== old_view)
+        report_error($sformatf("0x%04h after a write cut by both resets reads 0x%08h, expected 0x%08h or 0x%08h",
+                               address, value, old_view, new_data));
+      cfg_read_check(other_address, value);
+    end
   endtask
 
   // TEST EXTREMES
@@ -1775,17 +1834,53 @@ module prc_tb;
       cfg_read_check(account_address(r5_account, w), value);
   endtask
 
+  // Full-rate misses on one bank keep its write-backs busy, so register accesses on that bank must take turns with them.
+  task automatic bank_pressure(input int bank, input bit back_pressure);
+    int accounts[$];
+    account_row_t row;
+    logic [31:0] value;
+    longint stall_start;
+
+    for (int i = 0; i < 12; i++)
+      accounts.push_back(20 + bank + 32 * i);
+    foreach (accounts[i]) begin
+      row = realistic_account_row(1 + i % 6);
+      row.limit = MAX22;
+      load_account_row(accounts[i], row);
+    end
+    account_pool = accounts;
+    avoid_recent = 10;
+    extreme_percent = 0;
+    start_phase();
+    stall_start = events_late[4];
+    start_generator(700);
+    while (generator_budget > 0) begin
+      if (chance(50))
+        guarded_write(account_address(accounts[random_range(0, 11)], random_range(0, LANES - 1)),
+                      {10'd0, 22'(random_range(-50000, 50000))});
+      else
+        guarded_read(account_address(accounts[random_range(0, 11)], random_range(0, LANES)));
+      if (back_pressure && chance(20)) begin
+        ready_hold_low = random_range(10, 40);
+        strict_latency = 1'b0;
+      end
+    end
+    wait_quiet();
+    $display("file: %0d bank-%0d orders at %0.3f cycles per order, %0d check stall cycles, %0d cycles with eight decisions in flight",
+             phase_transfers, bank, phase_cycles_per_order(), events_late[4] - stall_start, fifo_full_cycles);
+    for (int i = 0; i < 2; i++)
+      for (int w = 0; w < ACCOUNT_WORDS; w++)
+        cfg_read_check(account_address(accounts[i], w), value);
+  endtask
+
   // TEST FILE
   // More accounts than file entries, so entries are reused and rows come back from the banks.
   task automatic test_file();
     int accounts[$];
-    int even_accounts[$];
     order_t orders[$];
     account_row_t row;
     credit_row_t credit_row;
     logic [31:0] value;
-    longint stall_start;
-    longint cycle_start;
 
     make_pools(8, 1, 0, 0);
     foreach (instrument_pool[i])
@@ -1825,39 +1920,9 @@ module prc_tb;
         if (w == LANES || w % 5 == i % 5)
           cfg_read_check(account_address(accounts[i], w), value);
 
-    // Bank 0 only, every order a miss and a commit, with register accesses on the same bank
-    for (int i = 0; i < 16; i++)
-      even_accounts.push_back(20 + 32 * i);
-    foreach (even_accounts[i]) begin
-      row = realistic_account_row(1 + i % 6);
-      row.limit = MAX22;
-      load_account_row(even_accounts[i], row);
-    end
-    account_pool = even_accounts;
-    tier_pool = '{1, 2, 3, 4, 5, 6};
-    avoid_recent = 12;
-    extreme_percent = 0;
-    start_phase();
-    stall_start = events_late[4];
-    cycle_start = core_cycle;
-    start_generator(900);
-    while (generator_budget > 0) begin
-      if (chance(50))
-        guarded_write(account_address(even_accounts[random_range(0, 15)], random_range(0, LANES - 1)),
-                      {10'd0, 22'(random_range(-50000, 50000))});
-      else
-        guarded_read(account_address(even_accounts[random_range(0, 15)], random_range(0, LANES)));
-      if (chance(20)) begin
-        ready_hold_low = random_range(10, 40);
-        strict_latency = 1'b0;
-      end
-    end
-    wait_quiet();
-    $display("file: %0d bank-0 orders at %0.3f cycles per order, %0d check stall cycles, %0d cycles with eight decisions in flight",
-             phase_transfers, phase_cycles_per_order(), events_late[4] - stall_start, fifo_full_cycles);
-    for (int i = 0; i < 4; i++)
-      for (int w = 0; w < ACCOUNT_WORDS; w++)
-        cfg_read_check(account_address(even_accounts[i], w), value);
+    // One bank at a time, every order a miss and a commit, with register accesses on the same bank
+    bank_pressure(0, 1'b1);
+    bank_pressure(1, 1'b0);
   endtask
 
   // TEST COUNTERS
