@@ -160,7 +160,7 @@ checks: check-floorplan vt-mix forwarding-nets clock-report scan-shift reset-xch
 ci: ci-bench ci-flow ci-early ci-floorplan
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/smew_prc.bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/smew_prc.bench
 	@echo "ci step $@ passed"
 
 # The flow through placement, held to its constraints, macros and supplies.
