@@ -5,14 +5,30 @@ open_stage place
 set_dont_use $dont_use_cells
 
 # SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers that they talk to. Their clock pins are taken off
-# before the tree is built and joined to the register tree after it.
+# The tree builder would put the SRAMs that hang on the clock root on a macro
+# tree of their own, clocked well before the registers that they talk to. Their
+# clock pins are taken off before the tree is built and joined to the register
+# tree after it. The bank SRAMs stay on their bank clock gate, below which the
+# tree builder gives them a tree of their own.
+proc clock_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
 set sram_clocks {}
 foreach master $macro_masters {
   foreach inst [macros_of $master] {
     set pin [$inst findITerm clk]
-    lappend sram_clocks $pin [$pin getNet]
+    set net [$pin getNet]
+    set driver [clock_driver $net]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend sram_clocks $pin $net
     $pin disconnect
   }
 }
@@ -23,8 +39,8 @@ foreach master $macro_masters {
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# An SRAM behind a bank clock gate goes back on the gate's output. Any other
-# joins the leaf net of the nearest tree buffer of its own clock.
+# Each SRAM taken off joins the leaf net of the nearest tree buffer of its own
+# clock.
 proc tree_leaves {clock} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -46,16 +62,6 @@ proc tree_leaves {clock} {
 
 set leaves {}
 foreach {pin net} $sram_clocks {
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
-  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
-    $pin connect $net
-    continue
-  }
   set clock [clock_source $net]
   if {![dict exists $leaves $clock]} {
     dict set leaves $clock [tree_leaves $clock]
@@ -83,6 +89,7 @@ estimate_parasitics -placement
 read_constraints
 report_clock_latency -include_internal_latency > $reports/clock_latency.txt
 report_clock_skew >> $reports/clock_latency.txt
+
 
 # REPAIR
 # Setup is repaired at SS. Hold is repaired at SS and FF with 10 ps to spare,

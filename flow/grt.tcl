@@ -9,22 +9,32 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# CLOCK NET RULES
+# The tree's non-default rules are taken off the clock nets. With them, the
+# router's incremental update during repair stopped with GRT-0228 (an edge
+# usage of 65535, an underflow).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# The repaired design is routed again by the route stage, in a session of its
+# own. A second global route here, after the repairs' incremental updates,
+# stopped with GRT-0116 (congestion) where the full route had none.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 
 save_stage
 
 # REPORTS
-estimate_parasitics -global_routing
 report_stage_timing
 report_stage_design

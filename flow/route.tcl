@@ -3,6 +3,12 @@ source $::env(FLOW_SOURCE)/setup.tcl
 set ::clock_tree_built 1
 open_stage grt
 
+# GLOBAL ROUTE
+# Signals and clocks stay on M2 to M7. M8 and M9 carry only the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
+
 # DETAILED ROUTE
 # Signal wires stay on M2 to M7, below the supply mesh.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \

@@ -30,6 +30,14 @@ name = "shift"
 sdc = ["flow/shift.sdc"]
 
 # SCAN
+# No functional data passes the chains, but their ports stay timed in
+# functional mode, with the decision port's budget.
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.457]
+output_ns = [0.0, 0.457]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -70,12 +78,6 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "raw resets, each into the two-flop reset synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flop takes its scan input, so the raw resets reach no register"
 
 # POWER
 
