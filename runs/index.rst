@@ -39,3 +39,13 @@ clocks. Area counts standard cells, taps and macros.
      - not run
      - 22,100
      - r02_placement_met.rst
+   * - r03
+     - e59d738
+     - grt
+     - -8.1
+     - -18
+     - +10.0
+     - 0
+     - not run
+     - 22,972
+     - r03_global_route.rst
