@@ -1,10 +1,14 @@
 include = "signoff/smew_prc.limits.toml"
 design = "design.json"
 
+# The flow's folder, which a run of another database names with -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MACROS
 # The kit ships fakeram7_64x256 with an empty model, so our own stands in.
