@@ -10,8 +10,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
 
 # DETAILED ROUTE
-# Signal wires stay on M2 to M7, below the supply mesh.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+# The router takes its layers, M2 to M7, from set_routing_layers above.
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 
 save_stage
