@@ -865,7 +865,7 @@ predecessor's commit, each order sees the limit in force at its transfer) and de
 The model found one case that the register-access rules left open. An access frees the clean idle entry of its account
 in the cycle in which a transfer allocates that entry to another account, because the check chose it before the take was
 visible. The allocation wins, and the free applies only to an entry that still holds the access's account. The RTL
-applies the allocation after the free.
+writes the free first and the allocation after it in the same cycle, so the allocation wins.
 
 What the models leave out:
 

@@ -1431,6 +1431,164 @@ module prc_tb;
     account_table[account] = seen;
   endtask
 
+  // REQUESTS AROUND A CORE RESET
+  task automatic cfg_raise(input bit write, input logic [15:0] address, input logic [31:0] data);
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+  endtask
+
+  task automatic cfg_await_ack(input logic [15:0] address, output logic [31:0] read_data);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited == cfg_timeout_cycles) begin
+        report_error($sformatf("request to 0x%04h not acknowledged within %0d cfg cycles", address, cfg_timeout_cycles));
+        finish_run();
+      end
+    end while (cfg_ack !== 1'b1);
+    read_data = cfg_rdata;
+    register_accesses++;
+  endtask
+
+  task automatic cfg_next_cycle();
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_DELAY_NS);
+    cfg_drive_time = $realtime;
+  endtask
+
+  // Core cycles from the rise of cfg_req to the acknowledge, on an idle port
+  task automatic measure_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                output int cycles);
+    logic [31:0] value;
+    longint raise_cycle;
+    repeat (4)
+      @(negedge cfg_clk);
+    cfg_drive_time = -1.0;
+    cfg_drive_point();
+    raise_cycle = core_cycle;
+    cfg_raise(write, address, data);
+    cfg_await_ack(address, value);
+    cycles = int'(core_cycle - raise_cycle);
+    if (write)
+      register_write(address, data);
+    cfg_next_cycle();
+    cfg_req = 1'b0;
+  endtask
+
+  // Request W1, a core reset starting delay core cycles after its rise, and W2 raised in the cycle after the
+  // acknowledge of W1. Kind 0 writes then reads, kind 1 reads then writes, kind 2 reads a counter, then the ID.
+  task automatic reset_around_request(input int kind, input int delay, input int instrument, input int account);
+    logic [15:0] first_address;
+    logic [15:0] second_address;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [31:0] first_expected;
+    logic [31:0] second_expected;
+    logic [31:0] first_seen;
+    logic [31:0] second_seen;
+    logic [31:0] count_before;
+    logic [31:0] value;
+    longint raise_cycle;
+    longint first_ack_cycle;
+    longint second_ack_cycle;
+    int pulse_cycles;
+    bit pulse_done;
+
+    first_address = risk_address(instrument, 3);
+    second_address = risk_address(instrument, 6);
+    first_data = 32'd0;
+    second_data = 32'd0;
+    count_before = 32'd0;
+    if (kind == 0)
+      first_data = risk_row_word(realistic_risk_row(), 0) | 32'h0800_0800;
+    if (kind == 1)
+      second_data = risk_row_word(realistic_risk_row(), 1) | 32'h0001_0000;
+    if (kind == 2) begin
+      send_one(make_order(account, instrument_pool[0], 12'sd7));
+      first_address = ADDRESS_ORDERS;
+      second_address = ADDRESS_ID;
+      cfg_access(1'b0, ADDRESS_ORDERS, 32'd0, count_before);
+    end
+    first_expected = kind == 0 ? 32'd0 : register_read(first_address);
+    second_expected = kind == 1 ? 32'd0 : register_read(second_address);
+
+    repeat (4)
+      @(negedge cfg_clk);
+    cfg_drive_time = -1.0;
+    cfg_drive_point();
+    raise_cycle = core_cycle;
+    cfg_raise(kind == 0, first_address, first_data);
+    pulse_cycles = 3 + (delay * 11) % 28;
+    pulse_done = 1'b0;
+    fork
+      begin
+        while (core_cycle < raise_cycle + delay)
+          @(negedge core_clk);
+        core_reset_pulse(pulse_cycles);
+        pulse_done = 1'b1;
+      end
+    join_none
+
+    cfg_await_ack(first_address, first_seen);
+    first_ack_cycle = core_cycle;
+    cfg_next_cycle();
+    cfg_raise(kind == 1, second_address, second_data);
+    cfg_await_ack(second_address, second_seen);
+    second_ack_cycle = core_cycle;
+    cfg_next_cycle();
+    cfg_req = 1'b0;
+    while (!pulse_done)
+      @(negedge core_clk);
+
+    // Each acknowledge carries its own request's result
+    if (kind == 2 ? first_seen !== count_before && first_seen !== 32'd0 : first_seen !== first_expected)
+      report_error($sformatf("%s of 0x%04h raised in cycle %0d, core reset at +%0d for %0d cycles: acknowledge in cycle %0d carried 0x%08h, expected 0x%08h%s",
+                             kind == 0 ? "write" : "read", first_address, raise_cycle, delay, pulse_cycles,
+                             first_ack_cycle, first_seen, first_expected, kind == 2 ? " or 0" : ""));
+    if (second_seen !== second_expected)
+      report_error($sformatf("%s of 0x%04h raised after the acknowledge of 0x%04h (raised in cycle %0d, core reset at +%0d for %0d cycles): acknowledge in cycle %0d carried 0x%08h, expected 0x%08h",
+                             kind == 1 ? "write" : "read", second_address, first_address, raise_cycle, delay,
+                             pulse_cycles, second_ack_cycle, second_seen, second_expected));
+
+    // Both writes land
+    if (kind == 0) begin
+      register_write(first_address, first_data);
+      cfg_read_check(first_address, value);
+    end
+    if (kind == 1) begin
+      register_write(second_address, second_data);
+      cfg_read_check(second_address, value);
+    end
+    if (kind != 2)
+      cfg_read_exact(ADDRESS_ID, ID_WORD);
+  endtask
+
+  task automatic sweep_reset_around_request(input int instrument, input int account);
+    int latency;
+    int iterations;
+    iterations = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind == 2)
+        measure_access(1'b0, ADDRESS_ORDERS, 32'd0, latency);
+      else
+        measure_access(kind == 0, risk_address(instrument, 3),
+                       kind == 0 ? risk_row_word(realistic_risk_row(), 2) : 32'd0, latency);
+
+      // From before the earliest take to two cfg_clk cycles after the acknowledge, and three cycles of reset delay
+      for (int delay = 6; delay <= latency + 25; delay += kind == 2 ? 3 : 1) begin
+        reset_around_request(kind, delay, instrument, account);
+        iterations++;
+      end
+      $display("core reset around request kind %0d: access %0d core cycles, reset from +6 to +%0d", kind, latency,
+               latency + 25);
+    end
+    $display("core reset around request: %0d iterations", iterations);
+  endtask
+
   task automatic test_core_reset();
     int traded[$];
     int cold_account;
@@ -1535,6 +1693,214 @@ module prc_tb;
         cfg_read_check(ADDRESS_ORDERS + 16'(k), value);
     end
     account_pool = traded;
+
+    // Core reset swept over a register request and the next one
+    sweep_reset_around_request(spare_instrument, cold_account);
+  endtask
+
+  // REQUEST ABANDONED AT A CFG RESET
+  // With delay >= 0 the cfg reset starts delay core cycles after the rise of cfg_req. Otherwise the core is in reset
+  // when the request rises and leaves it core_release cycles after the reset fell, so that its take, which comes 36
+  // core cycles after the release, falls around the cycle in which the cfg reset drops the request.
+  task automatic abandon_at_cfg_reset(input bit write, input logic [15:0] address, input logic [15:0] other_address,
+                                      input int delay, input int core_release);
+    logic [31:0] old_view;
+    logic [31:0] new_data;
+    logic [31:0] seen;
+    logic [31:0] value;
+    longint raise_cycle;
+    longint core_fall;
+    bit acked;
+    bit cut_done;
+    bit core_done;
+
+    old_view = register_read(address);
+    new_data = 32'd0;
+    if (write)
+      new_data = is_risk(address) ? risk_row_word(realistic_risk_row(), 0)
+                                  : account_word(realistic_account_row(0), int'(address[4:0]));
+    repeat (4)
+      @(negedge cfg_clk);
+    cfg_drive_time = -1.0;
+    cfg_drive_point();
+    core_done = 1'b1;
+    if (delay < 0) begin
+      core_reset_assert();
+      core_fall = core_cycle;
+      core_done = 1'b0;
+      cfg_drive_point();
+    end
+    raise_cycle = core_cycle;
+    cfg_raise(write, address, new_data);
+    acked = 1'b0;
+    cut_done = 1'b0;
+    fork
+      begin
+        if (delay < 0)
+          @(posedge cfg_clk);
+        else
+          while (core_cycle < raise_cycle + delay)
+            @(negedge core_clk);
+        cfg_reset_assert();
+        repeat (3 + (delay < 0 ? core_release : delay) % 2)
+          @(negedge cfg_clk);
+        cfg_reset_release();
+        cut_done = 1'b1;
+      end
+    join_none
+    if (delay < 0)
+      fork
+        begin
+          while (core_cycle < core_fall + core_release)
+            @(negedge core_clk);
+          core_reset_release();
+          core_done = 1'b1;
+        end
+      join_none
+
+    // The master gives the request up at the reset, unless it was acknowledged before
+    forever begin
+      @(negedge cfg_clk);
+      if (cfg_ack === 1'b1 && cfg_req === 1'b1) begin
+        acked = 1'b1;
+        seen = cfg_rdata;
+      end
+      if (acked || cfg_rst_n === 1'b0)
+        break;
+    end
+    cfg_next_cycle();
+    cfg_req = 1'b0;
+    cfg_write = 1'b1;
+    cfg_addr = 16'(next_random());
+    cfg_wdata = 32'(next_random());
+    while (!cut_done || !core_done)
+      @(negedge cfg_clk);
+
+    // The next read returns its own address's word
+    cfg_drive_time = -1.0;
+    cfg_access(1'b0, other_address, 32'd0, value);
+    if (value !== register_read(other_address))
+      report_error($sformatf("read of 0x%04h after 0x%04h (raised in cycle %0d) was cut by a cfg reset (delay %0d, core release %0d) returned 0x%08h, expected 0x%08h",
+                             other_address, address, raise_cycle, delay, core_release, value,
+                             register_read(other_address)));
+
+    // The abandoned request took effect whole or not at all
+    if (acked && !write && seen !== old_view)
+      report_error($sformatf("read of 0x%04h acknowledged before a cfg reset returned 0x%08h, expected 0x%08h",
+                             address, seen, old_view));
+    cfg_access(1'b0, address, 32'd0, value);
+    if (write && (acked || value === new_data))
+      register_write(address, new_data);
+    if (value !== register_read(address) && !(write && !acked && value === old_view))
+      report_error($sformatf("0x%04h after a %s cut by a cfg reset (raised in cycle %0d, delay %0d, core release %0d) reads 0x%08h, expected 0x%08h%s",
+                             address, write ? "write" : "read", raise_cycle, delay, core_release, value,
+                             register_read(address), write && !acked ? $sformatf(" or 0x%08h", old_view) : ""));
+  endtask
+
+  task automatic sweep_abandon_at_cfg_reset(input int risk_row, input int tier, input int account);
+    logic [15:0] address;
+    logic [15:0] other_address;
+    int latency;
+    int iterations;
+
+    iterations = 0;
+    measure_access(1'b0, risk_address(risk_row, 0), 32'd0, latency);
+    for (int delay = 0; delay <= latency + 11; delay++) begin
+      address = delay % 4 < 2 ? risk_address(risk_row, delay % 8) : account_address(account, delay % ACCOUNT_WORDS);
+      case (delay % 3)
+        0: other_address = ADDRESS_ID;
+        1: other_address = risk_address(risk_row, (delay + 3) % 8);
+        default: other_address = credit_address(tier, delay % 8);
+      endcase
+      abandon_at_cfg_reset(delay % 2 == 0, address, other_address, delay, 0);
+      iterations++;
+    end
+    for (int release_cycle = 4; release_cycle <= 40; release_cycle++) begin
+      address = release_cycle % 4 < 2 ? risk_address(risk_row, release_cycle % 8)
+                                      : account_address(account, release_cycle % ACCOUNT_WORDS);
+      other_address = release_cycle % 3 == 0 ? ADDRESS_ID : credit_address(tier, (release_cycle + 1) % 8);
+      abandon_at_cfg_reset(release_cycle % 2 == 1, address, other_address, -1, release_cycle);
+      iterations++;
+    end
+    $display("cfg reset around request: %0d iterations, access %0d core cycles", iterations, latency);
+  endtask
+
+  // ENTRY FREE AGAINST ALLOCATION
+  // An order on account B takes the file's lowest entry and leaves it idle and clean. A register write to B's row
+  // then frees that entry while an order on account A, offered offset core cycles from the rise of cfg_req, may
+  // allocate it. A's next order follows six cycles later.
+  task automatic free_against_allocation(input int account_a, input int account_b, input int offset, input bit last);
+    order_t first_order;
+    order_t next_order;
+    account_row_t row;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    longint raise_cycle;
+    longint seen_transfer;
+    longint first_transfer;
+    int word;
+
+    send_one(make_order(account_b, instrument_pool[1], 12'(random_range(1, 60))));
+    word = (offset + 8) % ACCOUNT_WORDS;
+    address = account_address(account_b, word);
+    if (word == LANES)
+      data = {4'd0, 6'(account_table[account_b].tier), MAX22};
+    else
+      data = {10'd0, 22'(random_range(-50000, 50000))};
+    first_order = make_order(account_a, instrument_pool[2], 12'(random_range(1, 80)));
+    next_order = make_order(account_a, instrument_pool[3], 12'(random_range(1, 80)));
+
+    // The request rises at the drive point after the next cfg_clk edge, 12.5 ns from here
+    @(posedge cfg_clk);
+    inject_order = first_order;
+    inject_cycle = core_cycle + longint'($floor(12.5 / core_period_ns)) + offset;
+    inject_pending = 1'b1;
+    seen_transfer = last_transfer_cycle[account_a];
+    fork
+      begin
+        while (last_transfer_cycle[account_a] == seen_transfer)
+          @(negedge core_clk);
+        first_transfer = last_transfer_cycle[account_a];
+        order_queue.push_back(next_order);
+        order_gaps.push_back(0);
+        order_source = SOURCE_QUEUE;
+      end
+    join_none
+    cfg_drive_time = -1.0;
+    cfg_drive_point();
+    raise_cycle = core_cycle;
+    cfg_write_word(address, data);
+    wait_quiet();
+    if (offset == 0 || last)
+      $display("entry free against allocation: offset %0d, request raised in cycle %0d, order on account %0d transferred in cycle %0d",
+               offset, raise_cycle, account_a, first_transfer);
+
+    // B's row as written
+    cfg_read_check(address, value);
+    cfg_read_check(account_address(account_b, (word + 9) % ACCOUNT_WORDS), value);
+    if (last) begin
+      read_account_row(account_b, row);
+      if (row[379:0] !== account_table[account_b][379:0])
+        report_error($sformatf("account %0d row read back differs from the model", account_b));
+      read_account_row(account_a, row);
+      if (row[379:0] !== account_table[account_a][379:0])
+        report_error($sformatf("account %0d row read back differs from the model", account_a));
+    end
+  endtask
+
+  task automatic sweep_free_against_allocation(input int account_a, input int account_b);
+    account_row_t row;
+    for (int i = 0; i < 2; i++) begin
+      row = account_table[i == 0 ? account_a : account_b];
+      cfg_write_word(account_address(i == 0 ? account_a : account_b, LANES), {4'd0, 6'(row.tier), MAX22});
+    end
+
+    // A core reset frees every entry, so B's order takes entry 0
+    core_reset_pulse(5);
+    wait_core_cycles(45);
+    for (int offset = -8; offset <= 20; offset++)
+      free_against_allocation(account_a, account_b, offset, offset == 20);
   endtask
 
   // TEST CFG RESET
@@ -1683,6 +2049,12 @@ module prc_tb;
                                address, value, old_view, new_data));
       cfg_read_check(other_address, value);
     end
+
+    // A request given up at a cfg reset, then a read of another address
+    sweep_abandon_at_cfg_reset(spare_risk, spare_tier, spare_account);
+
+    // Entry freed by a register write while an order on another account allocates it
+    sweep_free_against_allocation(account_pool[0], account_pool[2]);
   endtask
 
   // TEST EXTREMES
