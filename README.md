@@ -4,33 +4,54 @@ Smew-PRC is the portfolio-margin pre-trade risk checker of one 100GbE order-entr
 instrument and a signed quantity. The block scales the instrument's 16-scenario loss row by the quantity, adds it to the
 account's loss vector and the spread credit of the account's tier, takes the worst scenario and compares it with the
 account's limit. An accepted order commits the new vector. It is one flat ASAP7 block, `smew_prc`, with sixteen scenario
-lanes and ten SRAM macros, built for a 914 ps `core_clk` (1.09375 GHz) and a 10 ns register-port clock `cfg_clk`.
+lanes, an eight-entry in-flight account file and ten SRAM macros, built for a 914 ps `core_clk` (1.09375 GHz) and a
+10 ns register-port clock `cfg_clk`.
 
-![smew_prc after placement](runs/layout.png)
+![smew_prc after placement, run r02](runs/layout.png)
 
-The design is **not signed off**. The table gives each target with its latest measured figure and the run that made it.
+The design is **not signed off**: the whole `signoff run` has not yet passed. The table gives each target with its
+latest measured figure and the run and commit that made it.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, 41290bc |
-| throughput, one account | 6 cycles per order | 6.000 | bench workload, 41290bc |
-| order to decision | 12 cycles at most | 11 | bench workload, 41290bc |
-| bench on RTL | 10 runs pass | 10 of 10 | `signoff run --only lock,design,bench`, 41290bc |
-| setup at SS with OCV, core_clk 914 ps | slack >= 0 | see runs/index.rst | placed database only |
-| hold at SS and FF | slack >= 0 | not yet measured | |
-| static IR drop | 3% per rail | not yet measured | |
-| SLVT share | 35% of cells at most | not yet measured | |
-| file read port to lane adder | 50 um per net | not yet measured | |
-| outline | 1.4:1, 54% starting utilization | see runs/index.rst | floorplan |
-| DRC, LVS, antennas | clean | not yet run | |
+| throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, 63c675a onwards |
+| throughput, one account | 6 cycles per order | 6.000 | bench workload |
+| order to decision | 12 cycles at most | 11 | bench workload |
+| bench, coverage, mutants, goals | pass | pass: 10 of 10 runs, 99% lines and branches, both mutant bars | `signoff run --only lock,design,bench,coverage,mutants,goals`, RTL e59d738 |
+| setup at SS with 5% OCV, 914 ps | slack >= 0 | -8.1 ps at global route (estimated parasitics) | r03, e59d738 |
+| hold at SS and FF | slack >= 0 | +10.0 ps at global route | r03 |
+| global-route overflow | none | 0 on every layer | r03 |
+| outline | 1.4:1, 54% starting utilization | 233.280 x 166.320 um core (1.403:1), 54.1% | r03 floorplan |
+| SLVT share | 35% of cells at most | 4.45% | r02 placed database |
+| file read port to lane adder | 50 um per net | 38.5 um, half-perimeter before routing | r02 placed database |
+| static IR drop | 3% per rail (1% taken by the block) | not yet measured | |
+| routing, DRC, LVS, antennas | clean | detailed routing of r03 in progress | |
+| extracted timing, clocks, power, equivalence, crossings | pass | not yet run | |
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the design-review table, the reference model, the full-size RTL,
-the self-checking testbench (all ten runs pass on the RTL) and the flow through placement on the designed floorplan.
+Closed:
 
-Open: timing closure at placement, clock trees, routing, GDS and the whole sign-off run. Each open item of the sign-off
-is listed in `signoff/pending` with its figure. runs/index.rst keeps every run with its figures.
+- the specification, interface and design-review documents, and the Murphi models of the register-port handshake and
+  the file pipeline (`make model` passes, and each of four broken copies fails on its named check);
+- the reference model, the full-size RTL and the self-checking testbench, with coverage and mutants in CI;
+- the flow through global routing on the designed floorplan, with the frozen RTL, no overflow and setup within 9 ps.
+
+Open:
+
+- detailed routing, GDS and the whole sign-off run in both modes, and the hand-off views built from them;
+- `make signoff` from a clean checkout has not been run;
+- the own checks on a routed database (Vt mix, forwarding nets, clock skew, scan shift);
+- survivors of the mutant check that the bars allow: the risk and credit output-register loads and extra risk reads in
+  idle cycles (no port sees them), the core's parity exit from done (needs a core reset inside a window that the bench
+  does not reach at the specified clocks) and a bit of the write-back age (changes only the order of write-backs);
+- the RTL's overflow assertion in the decision queue fires at time 0 when a simulation starts with every flop at 1.
+
+## RTL freeze
+
+The RTL is frozen at commit e59d738. The outline that 54% starting utilization and 1.4:1 give at that netlist (8,887
+um2 of standard cells beside 12,090 um2 of macros) is a core of 233.280 x 166.320 um (38,799 um2) in a die of 237.600 x
+170.640 um (40,544 um2). After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -41,24 +62,27 @@ is listed in `signoff/pending` with its figure. runs/index.rst keeps every run w
 | model/ | the bit-exact reference model used by the bench, and the Murphi protocol models |
 | tb/ | the self-checking testbench |
 | doc/ | specification, interface, design review (reStructuredText) |
-| flow/ | Yosys and OpenROAD scripts per stage, SDC per mode |
+| flow/ | Yosys and OpenROAD scripts per stage, SDC per mode, the layout picture script |
 | scripts/ | own checks for what the sign-off command does not measure |
-| signoff/ | sign-off configuration, locked limits, pending items |
-| runs/ | run table, run records, layout picture and report excerpts |
+| signoff/ | sign-off configuration and the locked limits |
+| runs/ | run table, run records, layout picture |
 
 ## Tools
 
-The flow needs the machine's installed tools: Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
-Only a `signoff run` whose verdict is SIGNOFF PASS signs the design off.
+The flow needs the machine's installed tools: Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog,
+rumur (Debian package, for `make model`), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
+`signoff` command, which is the project's sign-off. Only a `signoff run` whose verdict is SIGNOFF PASS signs the design
+off.
 
 ## Use
 
 ```
-make ci          # the test command: lock, design and bench checks, the flow through global placement, early checks
-make place       # synthesis, floorplan, power grid and placement; each stage reruns only when its inputs change
+make ci          # the test command: lock, design, bench, coverage and mutants; the flow through placement and its
+                 # checks; signoff --early on the placed database; the floorplan check
+make place       # synthesis, floorplan, power grid and placement; a stage reruns only when its inputs' content changes
 make gds         # on through clock trees, routing and GDS
-make signoff     # every stage from a clean checkout, then the whole sign-off run and the own checks
+make views       # hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC per mode
+make signoff     # every stage, the views, the whole sign-off run and the own checks
 make model       # the Murphi protocol models (outside CI)
 ```
 
