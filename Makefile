@@ -10,12 +10,13 @@ CORE_PERIOD_PS := 914
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # FLOORPLAN
-# CORE_WIDTH and CORE_HEIGHT (um) fix the outline; left empty, it follows the
-# synthesised area.
+# The outline is frozen with the RTL: 54% starting utilization and 1.4:1 at
+# the first full synthesis. Emptied, CORE_WIDTH and CORE_HEIGHT (um) let it
+# follow the synthesised area again.
 CORE_UTILIZATION ?= 0.54
 CORE_ASPECT ?= 1.4
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+CORE_WIDTH ?= 233.280
+CORE_HEIGHT ?= 166.320
 
 # RUNS
 THREADS ?= 8

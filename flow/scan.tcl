@@ -93,48 +93,41 @@ proc clock_source {net} {
   error "clock path from [$net getName] is too deep"
 }
 
-# The instance and pin that drive a net, looking back through buffers and
-# inverters, or the input port that does.
-proc data_source {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach term [$net getBTerms] {
-      if {[$term getIoType] eq "INPUT"} {
-        return [list port [$term getName]]
-      }
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
-    if {$driver eq ""} {
-      return [list none ""]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
-      set net [[pin_of $inst A] getNet]
-      continue
-    }
-    return [list inst $inst]
-  }
-  return [list none ""]
-}
-
-# A synchronizer's first stage takes its D from a flop of the other domain or
-# from an input port (a raw reset).
+# A synchronizer's first stage takes its D, through a few gates such as its
+# synchronous reset, from a flop of the other domain or from an input port (a
+# raw reset). The search stops at flops and after three levels of gates.
 proc first_stage {flop domain domains} {
-  set net [[pin_of $flop D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  lassign [data_source $net] kind source
-  if {$kind eq "port"} {
-    return 1
-  }
-  if {$kind eq "inst" && [dict exists $domains $source] && [dict get $domains $source] ne $domain} {
-    return 1
+  set nets [list [[pin_of $flop D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "INPUT"} {
+          return 1
+        }
+      }
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+          continue
+        }
+        set source [$term getInst]
+        if {[dict exists $domains $source]} {
+          if {[dict get $domains $source] ne $domain} {
+            return 1
+          }
+          continue
+        }
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal] && [llength $next] < 64} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
   }
   return 0
 }

@@ -36,13 +36,13 @@ proc read_corners {} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # PARASITICS
-# The platform leaves M8 and M9 without resistance. Clock nets are estimated
-# on M5, where the tree is routed.
+# The platform leaves M8 and M9 without resistance, so they take the
+# extraction rules' values. Clock nets are estimated on M5.
 proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer M5
 }
 
@@ -67,8 +67,11 @@ proc open_stage {previous} {
   read_constraints
 }
 
+# Cells that a stage added (scan flops, buffers, fill) get their supplies
+# before the database is saved.
 proc save_stage {} {
   global flow_dir
+  global_connect
   write_db $flow_dir/$::env(STAGE).odb
 }
 
