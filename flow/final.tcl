@@ -5,7 +5,9 @@ open_stage route
 
 # FILL
 # Filler cells only: decap placed after routing can break spacing to wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Each gap takes the filler of its neighbours' threshold flavour.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 
