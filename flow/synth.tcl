@@ -84,7 +84,7 @@ abc -script $reports/abc.script -D $period -constr $constraints \
 # their module path in front of them. Regions find lane cells by that path.
 yosys rename -enumerate
 flatten
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
