@@ -18,6 +18,12 @@ puts "scan chains: [stitch_scan_chains 15 $reports/scan_chains.txt]"
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant. Its net then spans the
+# die, and the slew on it broke the 320 ps limit by 950 ps after routing (r03).
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
