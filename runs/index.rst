@@ -49,3 +49,13 @@ clocks. Area counts standard cells, taps and macros.
      - not run
      - 22,972
      - r03_global_route.rst
+   * - r03
+     - e59d738
+     - GDS, sign-off by group
+     - -125.8 (extracted)
+     - -2,414
+     - -14.5 at FF
+     - 0
+     - 2 router violations
+     - 22,972
+     - r03_routed.rst
