@@ -81,6 +81,7 @@ module prc_cfg_core
   logic [15:0]                        latched_address;
   logic [31:0]                        latched_wdata;
   table_t                             latched_table;
+  logic [16:0]                        word_select;       // one-hot word of the row, decoded at take
 
   logic                               is_control;
   logic                               is_risk;
@@ -121,6 +122,19 @@ module prc_cfg_core
   assign take = state == IDLE && request_sync && guard == '0;
 
   // Address and data are stable while the synchronized request is high.
+  // The word is decoded once at take, so that the row's word select and merge start from flops.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      for (int w = 0; w < 17; w++) begin
+        if (is_risk || is_credit) begin
+          word_select[w] <= w < 8 && request_address[2:0] == 3'(w);
+        end else begin
+          word_select[w] <= request_address[4:0] == 5'(w);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
       latched_parity <= request_parity;
@@ -255,7 +269,7 @@ module prc_cfg_core
     case (latched_table)
       TABLE_RISK: begin
         for (int w = 0; w < 8; w++) begin
-          if (latched_address[2:0] == 3'(w)) begin
+          if (word_select[w]) begin
             merged_row[24*w +: 12] = latched_wdata[11:0];
             merged_row[24*w+12 +: 12] = latched_wdata[27:16];
           end
@@ -263,18 +277,18 @@ module prc_cfg_core
       end
       TABLE_CREDIT: begin
         for (int w = 0; w < 8; w++) begin
-          if (latched_address[2:0] == 3'(w)) begin
+          if (word_select[w]) begin
             merged_row[32*w +: 32] = latched_wdata;
           end
         end
       end
       default: begin
         for (int w = 0; w < 16; w++) begin
-          if (latched_address[4:0] == 5'(w)) begin
+          if (word_select[w]) begin
             merged_row[22*w +: 22] = latched_wdata[21:0];
           end
         end
-        if (latched_address[4:0] == 5'd16) begin
+        if (word_select[16]) begin
           merged_row[LIMIT_LSB +: 28] = latched_wdata[27:0];
         end
       end
@@ -288,25 +302,25 @@ module prc_cfg_core
     case (latched_table)
       TABLE_RISK: begin
         for (int w = 0; w < 8; w++) begin
-          if (latched_address[2:0] == 3'(w)) begin
+          if (word_select[w]) begin
             word_read = {4'b0, register_row[24*w+12 +: 12], 4'b0, register_row[24*w +: 12]};
           end
         end
       end
       TABLE_CREDIT: begin
         for (int w = 0; w < 8; w++) begin
-          if (latched_address[2:0] == 3'(w)) begin
+          if (word_select[w]) begin
             word_read = register_row[32*w +: 32];
           end
         end
       end
       default: begin
         for (int w = 0; w < 16; w++) begin
-          if (latched_address[4:0] == 5'(w)) begin
+          if (word_select[w]) begin
             word_read = {10'b0, register_row[22*w +: 22]};
           end
         end
-        if (latched_address[4:0] == 5'd16) begin
+        if (word_select[16]) begin
           word_read = {4'b0, register_row[LIMIT_LSB +: 28]};
         end
       end
