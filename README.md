@@ -9,24 +9,27 @@ lanes, an eight-entry in-flight account file and ten SRAM macros, built for a 91
 
 ![smew_prc after placement, run r02](runs/layout.png)
 
-The design is **not signed off**: the whole `signoff run` has not yet passed. The table gives each target with its
-latest measured figure and the run and commit that made it.
+The design is **not signed off**: the whole `signoff run` has not passed, and the misses stand in `signoff/pending`.
+The table gives each target with its latest measured figure and the run and commit that made it.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, 63c675a onwards |
-| throughput, one account | 6 cycles per order | 6.000 | bench workload |
-| order to decision | 12 cycles at most | 11 | bench workload |
-| bench, coverage, mutants, goals | pass | pass: 10 of 10 runs, 99% lines and branches, both mutant bars | `signoff run --only lock,design,bench,coverage,mutants,goals`, RTL e59d738 |
-| setup at SS with 5% OCV, 914 ps | slack >= 0 | -8.1 ps at global route (estimated parasitics) | r03, e59d738 |
-| hold at SS and FF | slack >= 0 | +10.0 ps at global route | r03 |
+| throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, f3a7926 |
+| throughput, one account | 6 cycles per order | 6.000 | bench workload, f3a7926 |
+| order to decision | 12 cycles at most | 11 | bench workload, f3a7926 |
+| bench, coverage, mutants, goals | pass | pass: 10 of 10 runs, 99% lines and branches, both mutant bars | `signoff run --only lock,design,bench,coverage,mutants,goals`, 6a0b703 |
+| setup at SS with 5% OCV, 914 ps | slack >= 0 | -125.8 ps extracted (-8.1 ps at global route) | sign-off slack on routed r03, RTL e59d738 |
+| hold at SS and FF | slack >= 0 | -14.5 ps at FF, on 87 scan paths | sign-off slack on r03 |
+| slew, capacitance, fanout | within limits | slew 1.27 ns on one tie net | sign-off electrical on r03 |
+| equivalence, RTL match, structure, crossings, size | pass | pass | sign-off logic on r03 |
+| LVS | pass | pass | sign-off decks on r03 |
+| routing | no violation | 2 router violations; the check did not finish | r03 |
 | global-route overflow | none | 0 on every layer | r03 |
 | outline | 1.4:1, 54% starting utilization | 233.280 x 166.320 um core (1.403:1), 54.1% | r03 floorplan |
 | SLVT share | 35% of cells at most | 4.45% | r02 placed database |
 | file read port to lane adder | 50 um per net | 38.5 um, half-perimeter before routing | r02 placed database |
-| static IR drop | 3% per rail (1% taken by the block) | not yet measured | |
-| routing, DRC, LVS, antennas | clean | detailed routing of r03 in progress | |
-| extracted timing, clocks, power, equivalence, crossings | pass | not yet run | |
+| static IR drop | 3% per rail (1% taken by the block) | could not run on r03 (split bus ports) | |
+| DRC, power, gate simulation | pass | DRC did not finish; power and gate simulation could not run on r03 | |
 
 ## What is closed and what is open
 
@@ -35,23 +38,30 @@ Closed:
 - the specification, interface and design-review documents, and the Murphi models of the register-port handshake and
   the file pipeline (`make model` passes, and each of four broken copies fails on its named check);
 - the reference model, the full-size RTL and the self-checking testbench, with coverage and mutants in CI;
-- the flow through global routing on the designed floorplan, with the frozen RTL, no overflow and setup within 9 ps.
+- the flow to GDS on the designed floorplan (run r03), with no global-route overflow, and the logic checks and LVS of
+  sign-off passing on the routed block.
 
-Open:
+Open, each listed in `signoff/pending`:
 
-- detailed routing, GDS and the whole sign-off run in both modes, and the hand-off views built from them;
-- `make signoff` from a clean checkout has not been run;
+- setup (-125.8 ps) and hold (-14.5 ps) after extraction, and the tie-net slew. The RTL fix for the worst setup group
+  (f3a7926) and the tie repair (51e0975) are committed but not yet run through the flow; a hold ECO stage is not yet
+  written;
+- gate simulation, power and IR drop, which need a run from the corrected synthesis (befc2c9);
+- DRC and the routing check on a routed database, the hand-off views, and `make signoff` from a clean checkout;
 - the own checks on a routed database (Vt mix, forwarding nets, clock skew, scan shift);
 - survivors of the mutant check that the bars allow: the risk and credit output-register loads and extra risk reads in
   idle cycles (no port sees them), the core's parity exit from done (needs a core reset inside a window that the bench
   does not reach at the specified clocks) and a bit of the write-back age (changes only the order of write-backs);
 - the RTL's overflow assertion in the decision queue fires at time 0 when a simulation starts with every flop at 1.
 
+![smew_prc after routing, run r03](runs/r03_routed.png)
+
 ## RTL freeze
 
-The RTL is frozen at commit e59d738. The outline that 54% starting utilization and 1.4:1 give at that netlist (8,887
+The RTL was frozen at commit e59d738. The outline that 54% starting utilization and 1.4:1 give at that netlist (8,887
 um2 of standard cells beside 12,090 um2 of macros) is a core of 233.280 x 166.320 um (38,799 um2) in a die of 237.600 x
-170.640 um (40,544 um2). After freeze an RTL change needs a reason from a report, a review or a failing test.
+170.640 um (40,544 um2), fixed in the Makefile. After freeze an RTL change needs a reason from a report, a review or a
+failing test. One has been made: f3a7926 decodes the register word select at take, for the worst setup paths of r03.
 
 ## Layout of the repository
 
