@@ -775,6 +775,15 @@ Threshold voltages
 - No other threshold voltage is used.
 
 
+RTL freeze
+==========
+
+The RTL was frozen at commit e59d738, with the outline given under Floorplan (core 233.280 x 166.320 um, die 237.600 x
+170.640 um), which the Makefile now fixes. After freeze an RTL change needs a reason from a report, a review or a
+failing test. The first such change, f3a7926, decodes the register word select at take, because the routed block's
+worst setup paths ran through the binary decode of the latched address.
+
+
 Sizing parameter
 ================
 
