@@ -27,9 +27,16 @@ these groups came back:
    * - lvs
      - pass
      - 7 of 7 items
-   * - placement, grid, parasitics, corners
+   * - placement, grid, macros, parasitics, corners
      - pass
      -
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - routing
+     - fail
+     - opens, shorts and layers pass; 2 M4 spacing markers where routes meet the west pins of the stacked risk arrays
+       at their abutments (218.73 um, at 126.50 and 84.50 um)
    * - slack
      - fail
      - setup -125.8 ps at SS (100 of 20,908 endpoints, 2.41 ns in all); hold -14.5 ps at FF on 87 scan paths
@@ -55,5 +62,7 @@ The causes, and the fixes committed for the next run:
 - Ports. ``splitnets -ports`` after flattening split the top's buses (befc2c9 keeps them whole). This needs a new
   synthesis and therefore a new run of every stage.
 
-Not run in this session: DRC had not finished when the session's results were collected, nor had the routing check.
-The Vt mix, forwarding-net and scan-shift scripts were not run on the routed database.
+- Routing. Both markers lie on the line where two risk arrays abut. A gap between the stacked arrays, or a routing
+  blockage along their west edge at the abutment, is the next thing to try. Neither has been tried.
+
+Not run in this session: DRC had not finished when the session's results were collected. The Vt mix, forwarding-net and scan-shift scripts were not run on the routed database.

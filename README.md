@@ -23,7 +23,7 @@ The table gives each target with its latest measured figure and the run and comm
 | slew, capacitance, fanout | within limits | slew 1.27 ns on one tie net | sign-off electrical on r03 |
 | equivalence, RTL match, structure, crossings, size | pass | pass | sign-off logic on r03 |
 | LVS | pass | pass | sign-off decks on r03 |
-| routing | no violation | 2 router violations; the check did not finish | r03 |
+| routing | no violation | opens and shorts pass; 2 M4 spacing markers at the risk array abutments | sign-off routing on r03 |
 | global-route overflow | none | 0 on every layer | r03 |
 | outline | 1.4:1, 54% starting utilization | 233.280 x 166.320 um core (1.403:1), 54.1% | r03 floorplan |
 | SLVT share | 35% of cells at most | 4.45% | r02 placed database |
