@@ -1,14 +1,24 @@
-# Bus bits are stored escaped in the database, as scan_in\[0\].
 proc bit_name {bus index} {
-  return "$bus\\\[$index\\\]"
+  return "$bus\[$index\]"
+}
+
+# A bus bit is named scan_in[0] when the netlist keeps the bus, and is stored
+# escaped, as scan_in\[0\], when the netlist split it into single-bit ports.
+proc find_port {name} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    set term [$block findBTerm [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  if {$term eq "NULL"} {
+    error "no port $name"
+  }
+  return $term
 }
 
 proc port_net {name} {
   set block [ord::get_db_block]
-  set term [$block findBTerm $name]
-  if {$term eq "NULL"} {
-    error "no port $name"
-  }
+  set term [find_port $name]
   set net [$term getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "${name}_net"]
@@ -228,7 +238,7 @@ proc stitch_scan_chains {core_chains report} {
 # nothing else uses it, and the port joins the chain's last QN.
 proc connect_scan_output {name flop} {
   set block [ord::get_db_block]
-  set term [$block findBTerm $name]
+  set term [find_port $name]
   set tied [$term getNet]
   if {$tied ne "NULL"} {
     $term disconnect
