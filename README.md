@@ -17,6 +17,7 @@ The table gives each target with its latest measured figure and the run and comm
 | throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, f3a7926 |
 | throughput, one account | 6 cycles per order | 6.000 | bench workload, f3a7926 |
 | order to decision | 12 cycles at most | 11 | bench workload, f3a7926 |
+| CI (`bash .ci/run`) | pass | 4 of 4 steps in 19 minutes, in a fresh clone | 85ba4f2 |
 | bench, coverage, mutants, goals | pass | pass: 10 of 10 runs, 99% lines and branches, both mutant bars | `signoff run --only lock,design,bench,coverage,mutants,goals`, 6a0b703 |
 | setup at SS with 5% OCV, 914 ps | slack >= 0 | -125.8 ps extracted (-8.1 ps at global route) | sign-off slack on routed r03, RTL e59d738 |
 | hold at SS and FF | slack >= 0 | -14.5 ps at FF, on 87 scan paths | sign-off slack on r03 |
