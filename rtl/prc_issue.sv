@@ -106,6 +106,9 @@ module prc_issue
   logic                               transfer;
 
   logic [3:0]                         outstanding;
+  logic [3:0]                         outstanding_if_handed;
+  logic [3:0]                         outstanding_if_kept;
+  logic                               stall_candidate;
 
   // PIPELINE
   logic [10:1]                        stage_valid;
@@ -184,7 +187,17 @@ module prc_issue
     end
   end
 
-  assign spacing_ok = entry_age[pin_hit_entry] >= 4'd5;
+  // The spacing test of each entry is taken from its own age in parallel with the account compare, and the
+  // entry that the priority encoder above picks (the highest matching index) selects it one-hot, so the pins
+  // pass through the compare and an AND-OR only.
+  always_comb begin
+    spacing_ok = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (pin_match[e]) begin
+        spacing_ok = entry_age[e] >= 4'd5;
+      end
+    end
+  end
   assign space_ok = pin_hit ? spacing_ok : |entry_free;
   assign hold_ok = !(hold_active && hold_account == pin_account);
   assign credit_ok = outstanding < 4'(SLOTS);
@@ -211,13 +224,18 @@ module prc_issue
   end
 
   // DECISION SLOT CREDIT
+  // Both next counts are formed from the flops, and handed_out, which follows dec_ready from the pins, only
+  // selects between them.
+  always_comb begin
+    outstanding_if_handed = transfer ? outstanding : outstanding - 4'd1;
+    outstanding_if_kept = transfer ? outstanding + 4'd1 : outstanding;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
-    end else if (transfer && !handed_out) begin
-      outstanding <= outstanding + 4'd1;
-    end else if (!transfer && handed_out) begin
-      outstanding <= outstanding - 4'd1;
+    end else begin
+      outstanding <= handed_out ? outstanding_if_handed : outstanding_if_kept;
     end
   end
 
@@ -508,13 +526,18 @@ module prc_issue
   assign count_accept = decided && accept;
   assign count_reject = decided && !accept;
   assign count_cancel = decided && stage_cancel[10];
-  // Registered, because the check starts at the order pins and the counter's adder would follow it.
+  // A stall is a cycle in which an order waits at the pins, no transfer is under way and the check fails. The
+  // check's result is already registered as ready_q, so the candidate cycle is registered without it, and the
+  // event is the candidate with ready_q low one cycle later: for a candidate, ready_q then equals check_ok of the
+  // cycle before. The pins so reach one flop through the AND of three terms, and not through the check.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_stall <= 1'b0;
+      stall_candidate <= 1'b0;
     end else begin
-      count_stall <= ord_valid && !ready_q && !stage_valid[1] && !check_ok;
+      stall_candidate <= ord_valid && !ready_q && !stage_valid[1];
     end
   end
+
+  assign count_stall = stall_candidate && !ready_q;
 
 endmodule
