@@ -121,10 +121,12 @@ foreach part0 $bank0 part1 $bank1 {
   place_on_grid $part1 $x [expr {$y1 - [height_of $part1]}] R0
   set x [expr {$x + $bank_width}]
 }
+# The risk arrays stand 2.16 um apart. Abutted, the routes to the pins next to
+# each abutment broke M4 spacing (r03), and the gap gets no rows.
 set y [snap [expr {$y1 - [height_of [lindex $risk 0]]}] 0.048]
 foreach part $risk {
   place_on_grid $part [expr {$x1 - $risk_width}] $y R0
-  set y [expr {$y - [height_of $part]}]
+  set y [expr {$y - [height_of $part] - 2.16}]
 }
 
 # TAPS AND ROWS

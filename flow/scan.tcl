@@ -222,7 +222,7 @@ proc stitch_scan_chains {core_chains report} {
       }
       [pin_of [lindex $chain $position] SI] connect $output
     }
-    connect_scan_output [bit_name scan_out $index] [lindex $chain end]
+    connect_scan_output $index [lindex $chain end]
 
     puts $file "chain $index clock $domain flops [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
     foreach flop $chain {
@@ -236,9 +236,9 @@ proc stitch_scan_chains {core_chains report} {
 
 # The RTL ties each scan output low. The tie is taken off the port, removed if
 # nothing else uses it, and the port joins the chain's last QN.
-proc connect_scan_output {name flop} {
+proc connect_scan_output {index flop} {
   set block [ord::get_db_block]
-  set term [find_port $name]
+  set term [find_port [bit_name scan_out $index]]
   set tied [$term getNet]
   if {$tied ne "NULL"} {
     $term disconnect
@@ -265,5 +265,16 @@ proc connect_scan_output {name flop} {
     set output [odb::dbNet_create $block "[$flop getName]_scan"]
     [pin_of $flop QN] connect $output
   }
-  $term connect $output
+
+  # A buffer beside the flop drives the port, so that the flop's own net stays
+  # local. A file entry flop at a chain's end would otherwise carry a net from
+  # its read port across the die to the west pins.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [pin_of $buffer A] connect $output
+  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  [pin_of $buffer Y] connect $port_net
+  $term connect $port_net
 }
