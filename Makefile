@@ -32,7 +32,7 @@ STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 COMMON := flow/setup.tcl flow/func.sdc flow/scan_enable.sdc
 
-.PHONY: all synth floorplan pdn place cts grt route final gds ci-flow early bench model signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds ci-flow early bench model signoff clean-flow FORCE
 
 all: gds
 
@@ -43,6 +43,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -96,7 +97,12 @@ $(STAMPS)/grt.sha: $(FLOW_DIR)/cts.odb FORCE
 $(STAMPS)/route.sha: $(FLOW_DIR)/grt.odb FORCE
 	$(call stamp,$< $(COMMON) flow/route.tcl,)
 
-$(STAMPS)/final.sha: $(FLOW_DIR)/route.odb FORCE
+# The last setup and hold misses are repaired on the routed database, with its
+# extracted parasitics, and only the nets that the repair touched are routed again.
+$(STAMPS)/eco.sha: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$< $(COMMON) flow/eco.tcl,)
+
+$(STAMPS)/final.sha: $(FLOW_DIR)/eco.odb FORCE
 	$(call stamp,$< $(COMMON) flow/final.tcl,)
 
 $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha

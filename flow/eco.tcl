@@ -1,0 +1,97 @@
+source $::env(FLOW_SOURCE)/setup.tcl
+
+set ::clock_tree_built 1
+open_stage route
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# LAYERS
+# As in the route stage: signals and clocks on M2 to M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# EXTRACTED PARASITICS
+# The repair reads the routed wires' own parasitics. Nets that it changes are
+# estimated again as it goes.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/route.spef
+read_spef -corner slow $reports/route.spef
+read_spef -corner fast $reports/route.spef
+
+proc report_slack {file} {
+  report_tns > $file
+  report_wns >> $file
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+  report_checks -path_delay max -group_path_count 10 -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 10 -digits 1 >> $file
+}
+report_slack $reports/before.txt
+
+# Each cell's master and place before the repair.
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8
+
+# LEGALIZATION OF NEW AND RESIZED CELLS
+# Cells that kept their master are locked, so that only new and resized cells
+# move, and are released again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Every signal net on a cell that is new, resized or moved loses its wires.
+set changed_cells 0
+array set reroute {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      set reroute([$net getName]) $net
+    }
+  }
+}
+set unwired 0
+foreach {name net} [array get reroute] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+set file [open $reports/eco.txt w]
+puts $file "cells new, resized or moved: $changed_cells"
+puts $file "nets to route again: [array size reroute] ($unwired had wires)"
+close $file
+puts "eco: $changed_cells cells changed, [array size reroute] nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+
+save_stage
