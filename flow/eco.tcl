@@ -35,8 +35,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Setup is repaired by sizing, threshold swaps and pin swaps only. Rebuffering
+# builds its trees from the global routes, which on a routed database miss
+# pins (RSZ-0074, r03).
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 8
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
