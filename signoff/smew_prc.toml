@@ -89,3 +89,23 @@ reason = "raw resets, each into the two-flop reset synchronizer of its own domai
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 1.8
 macro_mw.fakeram7_64x256 = 2.2
+
+# FAULTS
+# Each own check is called directly, since a copy of the build may lack the
+# stages that make would rebuild first.
+
+# The order port's valid and ready pins trade places.
+[[fault]]
+name = "order_handshake_pins_swapped"
+build = "openroad -no_init -no_splash -exit tests/faults/order_handshake_pins_swapped.tcl"
+command = "ODB=build/flow/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL south pins"
+needs = ["build/flow/place.odb", "build/flow/synth.v"]
+
+# The reset input of the gate ahead of the decision valid flop is tied inactive.
+[[fault]]
+name = "decision_valid_without_reset"
+build = "tclsh tests/faults/decision_valid_without_reset.tcl"
+command = "scripts/reset_xcheck --netlist build/flow/synth.v --out build/checks/reset_xcheck"
+says = "FAIL control outputs unknown after reset"
+needs = ["build/flow/synth.v"]
