@@ -60,26 +60,26 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# NETS TO ROUTE AGAIN
-# Every signal net on a cell that is new, resized or moved loses its wires.
+# CHANGED CELLS
 set changed_cells 0
-array set reroute {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[info exists before($name)] && $before($name) eq $now} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      set reroute([$net getName]) $net
-    }
+  if {![info exists before($name)] || $before($name) ne $now} {
+    incr changed_cells
   }
 }
+
+# WIRES
+# A detailed_route in a new session does not route only the changed nets. On
+# the kept wires it drew every net again (2.5 million violations, then a
+# crash, in the first eco run). Every signal wire is removed, and the router
+# draws the block again from the updated guides.
 set unwired 0
-foreach {name net} [array get reroute] {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -88,9 +88,9 @@ foreach {name net} [array get reroute] {
 }
 set file [open $reports/eco.txt w]
 puts $file "cells new, resized or moved: $changed_cells"
-puts $file "nets to route again: [array size reroute] ($unwired had wires)"
+puts $file "signal nets unwired for routing: $unwired"
 close $file
-puts "eco: $changed_cells cells changed, [array size reroute] nets to route again"
+puts "eco: $changed_cells cells changed, $unwired nets unwired"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
