@@ -102,6 +102,41 @@ command = "ODB=build/flow/place.odb openroad -no_init -no_splash -exit scripts/c
 says = "FAIL south pins"
 needs = ["build/flow/place.odb", "build/flow/synth.v"]
 
+# Every cell of the sixteen lanes is swapped to its SLVT twin.
+[[fault]]
+name = "lanes_on_slvt"
+build = "openroad -no_init -no_splash -exit tests/faults/lanes_on_slvt.tcl"
+command = "ODB=build/flow/final.odb openroad -no_init -no_splash -exit scripts/vt_mix.tcl"
+says = "FAIL SLVT share"
+needs = ["build/flow/final.odb"]
+
+# A lane 5 adder cell on a read port net is moved to the far south corner of
+# the core, and its nets lose their wires, as the ECO stage leaves them before
+# routing them again.
+[[fault]]
+name = "lane_adder_moved_away"
+build = "openroad -no_init -no_splash -exit tests/faults/lane_adder_moved_away.tcl"
+command = "ODB=build/flow/final.odb openroad -no_init -no_splash -exit scripts/forwarding_nets.tcl"
+says = "FAIL worst"
+needs = ["build/flow/final.odb"]
+
+# The clock tree buffers are removed and their loads joined to the nets that
+# fed them.
+[[fault]]
+name = "clock_tree_removed"
+build = "openroad -no_init -no_splash -exit tests/faults/clock_tree_removed.tcl"
+command = "ODB=build/flow/final.odb SPEF=build/flow/final.spef CHECKS_DIR=build/checks openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+says = "FAIL no clock tree buffers"
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
+# The middle flops of chains 0 and 1 take each other's scan input.
+[[fault]]
+name = "scan_chains_crossed"
+build = "tclsh tests/faults/scan_chains_crossed.tcl"
+command = "scripts/scan_shift --netlist build/flow/final.v --out build/checks/scan_shift"
+says = "chain faults"
+needs = ["build/flow/final.v"]
+
 # The reset input of the gate ahead of the decision valid flop is tied inactive.
 [[fault]]
 name = "decision_valid_without_reset"

@@ -1,0 +1,31 @@
+read_db build/flow/final.odb
+set block [ord::get_db_block]
+
+# TREE BUFFERS
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match CKINV* [[$inst getMaster] getName]]} {
+    lappend buffers $inst
+  }
+}
+if {[llength $buffers] == 0} {
+  puts "no clock tree buffers in build/flow/final.odb"
+  exit 1
+}
+
+# REMOVAL
+# Loads move up one level, so the order of removal does not matter.
+foreach inst $buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "[llength $buffers] clock tree buffers removed"
+write_db build/flow/final.odb
