@@ -32,7 +32,7 @@ STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 COMMON := flow/setup.tcl flow/func.sdc flow/scan_enable.sdc
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds ci-flow early bench model signoff clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco vt final gds ci-flow early bench model signoff clean-flow FORCE
 
 all: gds
 
@@ -44,6 +44,7 @@ cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+vt: $(FLOW_DIR)/vt.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -102,7 +103,17 @@ $(STAMPS)/route.sha: $(FLOW_DIR)/grt.odb FORCE
 $(STAMPS)/eco.sha: $(FLOW_DIR)/route.odb FORCE
 	$(call stamp,$< $(COMMON) flow/eco.tcl,)
 
-$(STAMPS)/final.sha: $(FLOW_DIR)/eco.odb FORCE
+# Setup is repaired once more on the eco's own routing, by threshold swaps
+# alone, which keep every wire. One session chooses the swaps on extracted
+# parasitics, and a second makes them on the routed database.
+$(STAMPS)/vt.sha: $(FLOW_DIR)/eco.odb FORCE
+	$(call stamp,$< $(COMMON) flow/vt.tcl flow/vt_apply.tcl,)
+
+$(FLOW_DIR)/vt.odb: $(STAMPS)/vt.sha
+	$(call openroad_stage,vt)
+	$(call run_logged,vt_apply,env STAGE=vt openroad -threads $(THREADS) -no_init -no_splash -exit flow/vt_apply.tcl)
+
+$(STAMPS)/final.sha: $(FLOW_DIR)/vt.odb FORCE
 	$(call stamp,$< $(COMMON) flow/final.tcl,)
 
 $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha

@@ -780,8 +780,14 @@ RTL freeze
 
 The RTL was frozen at commit e59d738, with the outline given under Floorplan (core 233.280 x 166.320 um, die 237.600 x
 170.640 um), which the Makefile now fixes. After freeze an RTL change needs a reason from a report, a review or a
-failing test. The first such change, f3a7926, decodes the register word select at take, because the routed block's
-worst setup paths ran through the binary decode of the latched address.
+failing test. Two such changes have been made.
+
+- f3a7926 decodes the register word select at take, because the routed block's worst setup paths ran through the
+  binary decode of the latched address.
+- 8adf9ce shortens the order and decision-ready inputs' paths in the issue check, because the global-route timing
+  report of the f3a7926 netlist put them last (order data to the stall count at -24.3 ps, decision ready to the
+  outstanding count at -9.6 ps). The spacing match is one-hot, both next values of the outstanding count are formed
+  ahead of the ready input, and the stall count reads a registered candidate in the same cycle as before.
 
 
 Sizing parameter

@@ -1,7 +1,7 @@
 source $::env(FLOW_SOURCE)/setup.tcl
 
 set ::clock_tree_built 1
-open_stage eco
+open_stage vt
 
 # FILL
 # Filler cells only: decap placed after routing can break spacing to wires.
