@@ -35,10 +35,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Slew is repaired with a margin of 20%, because the router draws the whole
+# block again below: in the abfa120 run, 27 pins on long nets came out between
+# 0.32 and 0.39 ns after that routing.
 # Setup is repaired by sizing, threshold swaps and pin swaps only. Rebuffering
 # builds its trees from the global routes, which on a routed database miss
 # pins (RSZ-0074, r03).
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 8
 
