@@ -106,6 +106,8 @@ proc summary {values} {
 }
 
 set arrivals {}
+set clocked_registers 0
+set clocked_macros 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set registers {}
@@ -133,6 +135,23 @@ foreach clock [all_clocks] {
     puts [format "  %-14s %5d macros     clock pins   min %6.1f  mean %6.1f  max %6.1f ps" "" [llength $macros] $low $macro_mean $high]
   }
   dict set arrivals $name [list $mean $registers [get_property $clock period]]
+  incr clocked_registers [dict size $registers]
+  incr clocked_macros [llength $macros]
+}
+
+# Every flop and macro of the block must be on a tree.
+set flops 0
+set rams 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr rams
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    incr flops
+  }
+}
+if {$clocked_registers != $flops || $clocked_macros != $rams} {
+  fail "clocks reach $clocked_registers of $flops flops and $clocked_macros of $rams macros"
 }
 
 # PORT REGISTERS

@@ -114,11 +114,35 @@ proc on_path {net} {
 
 # LENGTH
 # Routed length where the net has wires, else the half-perimeter of its pins.
+# The wire's own getLength returns an unusable pointer in Tcl, so the path
+# points are summed from the wire decoder. Each path, branch or short starts
+# a new run of points.
+proc routed_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $previous 0])
+                         + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                              $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    }
+  }
+  return $total
+}
+
 proc net_length {net} {
   global dbu
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    return [list [expr {double([$wire getLength]) / $dbu}] routed]
+    return [list [expr {double([routed_length $wire]) / $dbu}] routed]
   }
   set xs {}
   set ys {}

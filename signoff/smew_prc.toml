@@ -129,6 +129,14 @@ command = "ODB=build/flow/final.odb SPEF=build/flow/final.spef CHECKS_DIR=build/
 says = "FAIL no clock tree buffers"
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
 
+# One leaf buffer of the tree loses its input, so its flops get no clock.
+[[fault]]
+name = "leaf_clock_buffer_cut"
+build = "openroad -no_init -no_splash -exit tests/faults/leaf_clock_buffer_cut.tcl"
+command = "ODB=build/flow/final.odb SPEF=build/flow/final.spef CHECKS_DIR=build/checks openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+says = "flops and"
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
 # The middle flops of chains 0 and 1 take each other's scan input.
 [[fault]]
 name = "scan_chains_crossed"
