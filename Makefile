@@ -203,9 +203,10 @@ bench:
 model:
 	$(MAKE) -C model/murphi
 
+# The own checks run whatever the verdict, and the target fails if either does.
 signoff: views
-	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/smew_prc
-	$(MAKE) -k checks
+	status=0; signoff run $(CONFIG) --out $(SIGNOFF_DIR)/smew_prc || status=$$?; \
+	$(MAKE) -k checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

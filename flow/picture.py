@@ -20,9 +20,11 @@ view = lay.LayoutView()
 view.load_layout(layout_file, options, True)
 view.max_hier()
 
-# Supply mesh hidden, so that cells and signal wires show
+# Supply mesh, threshold implants and M1 hidden, so that the signal routing
+# on M2 to M7 and the macros show
+hidden = ("M8", "M9", "V8", "M1", "V1", "LVT", "RVT", "SLVT")
 for layer in view.each_layer():
-    if layer.source_name in ("M8", "M9", "V7", "V8") or layer.source_name.startswith(("M8.", "M9.")):
+    if layer.source_name.startswith(hidden):
         layer.visible = False
 view.zoom_fit()
 view.save_image(picture, 1200, 880)
