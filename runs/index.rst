@@ -59,3 +59,23 @@ clocks. Area counts standard cells, taps and macros.
      - 2 router violations
      - 22,972
      - r03_routed.rst
+   * - r04
+     - 8adf9ce
+     - grt
+     - -14.5
+     - -15
+     - +10.0
+     - 0
+     - not run
+     - 22,951
+     - r04_routed.rst
+   * - r04
+     - 8adf9ce
+     - GDS, eco and vt, whole sign-off
+     - +10.2 (extracted)
+     - 0
+     - +5.6 at FF
+     - 0
+     - 0 markers judged
+     - 22,979
+     - r04_routed.rst
