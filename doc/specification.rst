@@ -769,10 +769,13 @@ Clock tree
 Threshold voltages
 ------------------
 
-- LVT is the default. Synthesis maps to LVT first, so flops, clock gates and clock buffers are LVT.
+- LVT is the default. Synthesis maps logic to LVT first, so flops and clock-tree buffers are LVT.
 - SLVT goes only where timing repair needs it, the add and max1 stages first. It stays at or under 35% of cells, which
-  a script of ours counts in the final netlist.
-- No other threshold voltage is used.
+  a script of ours counts in the final netlist. The vt stage after the eco swaps cells to SLVT on the routed block,
+  because a swap keeps the footprint and every wire.
+- RVT is used for the file entries' clock gates, which the RTL instantiates as ``ICGx1_ASAP7_75t_R``, and where the
+  repair picks it: hold buffers and the slew and wire buffers of ``repair_design``. In r04 that was 7.3% of cells, and
+  4,995 of them were hold buffers.
 
 
 RTL freeze
