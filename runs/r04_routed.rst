@@ -97,10 +97,17 @@ Sign-off
 
 Every group of the sign-off passed at 1599cce except ``faults`` (one entry, see below) and ``record`` (no
 ``runs/signoff.csv`` yet). The other groups failed only on pending rows under which nothing failed any more. d0e22b6
-removed those rows.
+removed those rows. The figures were recorded at d0e22b6 (``signoff run --record``), and ``make signoff`` ran once more
+at a6ccb38 on the same build. Only the views were written again:
 
-Own checks (``make -k checks`` on the same build)
-=================================================
+.. code-block:: text
+
+   OPEN  faults       6 of 7 items passed, 283 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN smew_prc (not signed off): 29 passed; open: faults; not applicable: frozen, antenna, rebuilt, levels
+
+Own checks (``make -k checks`` on the same build, at a6ccb38)
+=============================================================
 
 .. code-block:: text
 
@@ -109,6 +116,10 @@ Own checks (``make -k checks`` on the same build)
    clock core_clk  9653 registers  insertion min 383.2  mean 418.1  max 461.5 ps  skew 78.2 ps   (SS)
    clock core_clk  9653 registers  insertion min 232.4  mean 252.2  max 283.8 ps  skew 51.3 ps   (FF)
    FAIL worst 82.51 um (routed) in lane 10, net12731; limit 50 um; 1 lanes over
+   PASS 16 chains shift, 9746 flops in all
+   PASS no control output unknown after reset
+
+The forwarding-net check fails, so ``make signoff`` exits 1.
 
 Open
 ====
