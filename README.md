@@ -55,7 +55,7 @@ Closed:
   reset, each with a fault entry that makes it fail (the clock script fails on a missing tree or an unclocked flop or
   macro, not on skew).
 
-Open, each listed in `signoff/pending`:
+Open (the first three stand in `signoff/pending`, the last two are listed here only):
 
 - the forwarding net of lane 10 (82.5 um). One read-multiplexer bit and its repair buffer are placed at the north
   edge, 73 um from the lane's adder. A placement region or group per lane has not yet been tried;
