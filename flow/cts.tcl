@@ -5,6 +5,12 @@ source $flow_source/clock_balance.tcl
 open_stage place
 set_dont_use $dont_use_cells
 
+# MIRRORING
+# Run here rather than at the end of placement: in the placement session it
+# flipped a different cell from one run to the next (one of 26,301), while
+# from a database read from disk it repeats.
+optimize_mirroring
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs that hang on the clock root on a macro
 # tree of their own, clocked well before the registers that they talk to. Their

@@ -1,5 +1,6 @@
 source $::env(FLOW_SOURCE)/setup.tcl
 source $flow_source/scan.tcl
+source $flow_source/forwarding.tcl
 
 open_stage pdn
 set_dont_use $dont_use_cells
@@ -48,6 +49,13 @@ foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# FORWARDING PATHS
+# The slice flops sit toward the bank channels and the adder toward the lane,
+# and global placement kept the read multiplexer at the slice: one net of
+# 45 um from it to lane 0's adder (limit 50). Its cells are moved halfway
+# between their drivers and loads, which split that net over the stages.
+puts "forwarding cells: [spread_forwarding_cells 4]"
+
 # SCAN CHAINS
 # Chains 0 to 14 take the core_clk flops and chain 15 the cfg_clk flops.
 puts "scan chains: [stitch_scan_chains 15 $reports/scan_chains.txt]"
@@ -72,7 +80,6 @@ if {[catch {detailed_placement} message]} {
   write_db $flow_dir/place_failed.odb
   error $message
 }
-optimize_mirroring
 check_placement -verbose
 
 save_stage
