@@ -87,34 +87,38 @@ $(STAMPS)/pdn.sha: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,)
 
 $(STAMPS)/place.sha: $(FLOW_DIR)/pdn.odb FORCE
-	$(call stamp,$< $(COMMON) flow/place.tcl flow/scan.tcl,)
+	$(call stamp,$< $(COMMON) flow/place.tcl flow/scan.tcl flow/forwarding.tcl,$(THREADS))
 
 $(STAMPS)/cts.sha: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$< $(COMMON) flow/cts.tcl flow/clock_balance.tcl,)
+	$(call stamp,$< $(COMMON) flow/cts.tcl flow/scan.tcl flow/clock_balance.tcl,$(THREADS))
 
 $(STAMPS)/grt.sha: $(FLOW_DIR)/cts.odb FORCE
-	$(call stamp,$< $(COMMON) flow/grt.tcl,)
+	$(call stamp,$< $(COMMON) flow/grt.tcl,$(THREADS))
 
 $(STAMPS)/route.sha: $(FLOW_DIR)/grt.odb FORCE
-	$(call stamp,$< $(COMMON) flow/route.tcl,)
+	$(call stamp,$< $(COMMON) flow/route.tcl,$(THREADS))
 
 # The last setup and hold misses are repaired on the routed database, with its
 # extracted parasitics, and only the nets that the repair touched are routed again.
 $(STAMPS)/eco.sha: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$< $(COMMON) flow/eco.tcl flow/clock_balance.tcl flow/clock_trim.tcl,)
+	$(call stamp,$< $(COMMON) flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl flow/clock_trim.tcl,$(THREADS))
+
+$(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha
+	$(call run_logged,eco_extract,env STAGE=eco EXTRACT_FROM=route openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl)
+	$(call openroad_stage,eco)
 
 # Setup is repaired once more on the eco's own routing, by threshold swaps
 # alone, which keep every wire. One session chooses the swaps on extracted
 # parasitics, and a second makes them on the routed database.
 $(STAMPS)/vt.sha: $(FLOW_DIR)/eco.odb FORCE
-	$(call stamp,$< $(COMMON) flow/vt.tcl flow/vt_apply.tcl flow/clock_balance.tcl,)
+	$(call stamp,$< $(COMMON) flow/vt.tcl flow/vt_apply.tcl flow/clock_balance.tcl,$(THREADS))
 
 $(FLOW_DIR)/vt.odb: $(STAMPS)/vt.sha
 	$(call openroad_stage,vt)
 	$(call run_logged,vt_apply,env STAGE=vt openroad -threads $(THREADS) -no_init -no_splash -exit flow/vt_apply.tcl)
 
 $(STAMPS)/final.sha: $(FLOW_DIR)/vt.odb FORCE
-	$(call stamp,$< $(COMMON) flow/final.tcl,)
+	$(call stamp,$< $(COMMON) flow/final.tcl,$(THREADS))
 
 $(FLOW_DIR)/%.odb: $(STAMPS)/%.sha
 	$(call openroad_stage,$*)
@@ -142,6 +146,15 @@ views: $(FLOW_DIR)/final.gds
 	$(call run_logged,views_fast,env STAGE=views VIEW_CORNER=fast VIEW_STEP=constraints VIEWS_DIR=$(VIEWS_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit flow/views.tcl)
 	$(call run_logged,views_fast_model,env STAGE=views VIEW_CORNER=fast VIEW_STEP=model VIEWS_DIR=$(VIEWS_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit flow/views.tcl)
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/smew_prc.gds
+
+# UNIT PICTURE
+# The final placement coloured by unit, from the DEF that the final stage
+# writes beside its database.
+.PHONY: unit-picture
+
+unit-picture: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/reports/final
+	$(PYTHON_EXE) flow/unit_picture.py $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/final/units.png
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when it cannot run.

@@ -13,19 +13,29 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # EXTRACTED PARASITICS
-# The repair reads the routed wires' own parasitics. Nets that it changes are
-# estimated again as it goes.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/route.spef
+# The routed block's parasitics come from the extraction session before this
+# one. Nets that the repair changes are estimated again as it goes.
 read_spef -corner slow $reports/route.spef
 read_spef -corner fast $reports/route.spef
 
 report_slack $reports/before.txt
 
-# Each cell's master and place before the repair.
+# Each cell's master and place, and each net's pins, before the repair.
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
 }
 
 # CLOCK TRIM
@@ -36,16 +46,17 @@ global_route -start_incremental
 puts "clock trim buffers: [lift_early_branches core_clk 20 BUFx2_ASAP7_75t_L 18]"
 
 # REPAIR
-# Slew is repaired with a margin of 20%, because the router draws the whole
-# block again below: in the abfa120 run, 27 pins on long nets came out between
-# 0.32 and 0.39 ns after that routing.
+# Slew is repaired with a margin of 20%: in the abfa120 run, 27 pins on long
+# nets came out between 0.32 and 0.39 ns once routed again.
 # Setup is repaired by sizing, threshold swaps and pin swaps only. Rebuffering
 # builds its trees from the global routes, which on a routed database miss
-# pins (RSZ-0074, r03). The 10 ps margin covers the reroute below, which
-# moved paths by up to 19 ps in r04.
+# pins (RSZ-0074, r03). The margins cover the nets that are routed again
+# below, whose estimate the repair used. Hold is kept 14 ps clear, so that
+# 6 ps stay for the level above, whose port slews and clock driver read hold
+# a few ps worse than the block alone.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 14
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Cells that kept their master are locked, so that only new and resized cells
@@ -65,41 +76,110 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# CHANGED CELLS
-set changed_cells 0
+# CHANGED CELLS AND NETS
+# A net is routed again when its pins changed, or when one of its cells was
+# added, resized or moved. Every other wire stays as the router left it.
+# A threshold swap keeps the footprint and pins, so its nets keep their wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master ""]
+}
+set changed_cells {}
+set moved_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![info exists before($name)] || $before($name) ne $now} {
-    incr changed_cells
+    lappend changed_cells $inst
+    if {![info exists before($name)] || [footprint [lindex $before($name) 0]] ne [footprint [lindex $now 0]]
+        || [lrange $before($name) 1 end] ne [lrange $now 1 end]} {
+      lappend moved_cells $inst
+    }
   }
 }
-
-# WIRES
-# A detailed_route in a new session does not route only the changed nets. On
-# the kept wires it drew every net again (2.5 million violations, then a
-# crash, in the first eco run). Every signal wire is removed, and the router
-# draws the block again from the updated guides.
-set unwired 0
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set changed_nets $name $net
   }
 }
-set file [open $reports/eco.txt w]
-puts $file "cells new, resized or moved: $changed_cells"
-puts $file "signal nets unwired for routing: $unwired"
+foreach inst $moved_cells {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+
+proc unwire {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+set rerouted [unwire [dict values $changed_nets]]
+set file [open $reports/changed.txt w]
+foreach inst $changed_cells {
+  puts $file "cell [$inst getName]"
+}
+foreach name [lsort [dict keys $changed_nets]] {
+  puts $file "net $name"
+}
 close $file
-puts "eco: $changed_cells cells changed, $unwired nets unwired"
+puts "eco: [llength $changed_cells] cells changed, $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+# The router keeps the wires that are left. A pin beside a changed cell can
+# lose its access (DRT-1231), on a net that was not changed: that net is
+# unwired as well and the router runs again. Should that not settle it, the
+# whole block is routed again from its guides, as before release 1.0.1, and
+# the report says so.
+set attempts 0
+set whole_block 0
+while {[catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  incr attempts
+  set blocked {}
+  foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s()]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [set term [$inst findITerm $pin_name]] ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend blocked [$term getNet]
+    }
+  }
+  if {$whole_block} {
+    error "eco: detailed route of the whole block failed: $message"
+  }
+  if {$attempts > 3 || [llength $blocked] == 0} {
+    puts "eco: detailed route failed ($message), routing the whole block again"
+    set all {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend all $net
+      }
+    }
+    set rerouted [unwire $all]
+    set whole_block 1
+    continue
+  }
+  puts "eco: [unwire $blocked] nets without pin access unwired, routing again"
+  incr rerouted [llength $blocked]
+}
+
+set file [open $reports/eco.txt w]
+puts $file "cells new, resized or moved: [llength $changed_cells], of them with new pin shapes or places: [llength $moved_cells]"
+puts $file "signal nets routed again: $rerouted"
+puts $file "router restarts: $attempts"
+puts $file "whole block routed again: [expr {$whole_block ? "yes" : "no"}]"
+close $file
 
 save_stage
