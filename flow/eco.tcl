@@ -140,45 +140,54 @@ puts "eco: [llength $changed_cells] cells changed, $rerouted nets to route again
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # DETAILED ROUTE
-# The router keeps the wires that are left. A pin beside a changed cell can
-# lose its access (DRT-1231), on a net that was not changed: that net is
-# unwired as well and the router runs again. Should that not settle it, the
-# whole block is routed again from its guides, as before release 1.0.1, and
-# the report says so.
-set attempts 0
-set whole_block 0
-while {[catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  incr attempts
-  set blocked {}
-  foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s()]+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [set term [$inst findITerm $pin_name]] ne "NULL" && [$term getNet] ne "NULL"} {
-      lappend blocked [$term getNet]
-    }
-  }
-  if {$whole_block} {
-    error "eco: detailed route of the whole block failed: $message"
-  }
-  if {$attempts > 3 || [llength $blocked] == 0} {
-    puts "eco: detailed route failed ($message), routing the whole block again"
-    set all {}
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        lappend all $net
-      }
-    }
-    set rerouted [unwire $all]
-    set whole_block 1
+# The router takes every net that has route guides, and global_route left
+# guides on all of them: with those, it drew the whole block again (r07). The
+# guides of the nets that keep their wires are cleared, so that only the
+# changed nets are routed. Should the router fail on them, every wire is
+# removed, global route runs again for fresh guides, and the whole block is
+# routed, as before release 1.0.1, and the report says so.
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  puts "eco: [unwire $blocked] nets without pin access unwired, routing again"
-  incr rerouted [llength $blocked]
+  if {[dict exists $changed_nets [$net getName]]} {
+    incr guided
+  } else {
+    $net clearGuides
+  }
+}
+puts "eco: $guided nets keep their route guides"
+proc route_violations {file} {
+  set count 0
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+set whole_block 0
+if {[catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1} message]
+    || [set message "[route_violations $reports/drc.rpt] violations left"] ne "0 violations left"} {
+  puts "eco: detailed route of the changed nets failed ($message), routing the whole block again"
+  set all {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend all $net
+    }
+  }
+  set rerouted [unwire $all]
+  set whole_block 1
+  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_whole.rpt
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 set file [open $reports/eco.txt w]
 puts $file "cells new, resized or moved: [llength $changed_cells], of them with new pin shapes or places: [llength $moved_cells]"
 puts $file "signal nets routed again: $rerouted"
-puts $file "router restarts: $attempts"
 puts $file "whole block routed again: [expr {$whole_block ? "yes" : "no"}]"
 close $file
 
