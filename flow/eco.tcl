@@ -115,6 +115,36 @@ foreach inst $moved_cells {
   }
 }
 
+# A kept pin beside a new or moved cell can lose every access point, and the
+# router then stops (DRT-1231, r07: the scan enable pin of a slice flop beside
+# a hold buffer). The signal nets of the cells that abut a moved cell in its
+# row are routed again with it. Clock nets keep their wires.
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set neighbour_nets 0
+foreach inst $moved_cells {
+  set box [$inst getBBox]
+  foreach item [dict get $rows [$box yMin]] {
+    lassign $item x0 x1 other
+    if {$other eq $inst || $x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
+      continue
+    }
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $changed_nets [$net getName]]} {
+        dict set changed_nets [$net getName] $net
+        incr neighbour_nets
+      }
+    }
+  }
+}
+
 proc unwire {nets} {
   set count 0
   foreach net $nets {
@@ -135,7 +165,7 @@ foreach name [lsort [dict keys $changed_nets]] {
   puts $file "net $name"
 }
 close $file
-puts "eco: [llength $changed_cells] cells changed, $rerouted nets to route again"
+puts "eco: [llength $changed_cells] cells changed, $rerouted nets to route again, $neighbour_nets of them beside moved cells"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
@@ -187,7 +217,7 @@ if {[catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -ver
 
 set file [open $reports/eco.txt w]
 puts $file "cells new, resized or moved: [llength $changed_cells], of them with new pin shapes or places: [llength $moved_cells]"
-puts $file "signal nets routed again: $rerouted"
+puts $file "signal nets routed again: $rerouted, of them beside moved cells: $neighbour_nets"
 puts $file "whole block routed again: [expr {$whole_block ? "yes" : "no"}]"
 close $file
 
