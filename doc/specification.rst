@@ -715,8 +715,13 @@ Standard-cell placement
   Without it the placer pushed lane logic up the channels, away from the rest of its lane (r04: the file slices of
   lanes 4 and 10, which gave lane 10 a forwarding net of 82.5 um). The blockage is removed before legalization, so
   the hold buffers at the macro pins and the tree's buffers can still use the channels.
-- The forwarding nets stay inside the lane. A script of ours measures them against the 50 um limit on the placed, the
-  globally routed and the final database.
+- The forwarding nets stay inside the lane. Each file slice sits north of its lane, toward the bank channel that fills
+  it and takes its write-back, and the lane's multiplier and adder sit south of it, toward issue. After global
+  placement each combinational cell on a forwarding path is moved halfway between its data drivers and its loads, so
+  that the slice-to-adder distance is shared by the multiplexer's stages. That took lane 0's longest net from 45.3 to
+  26.2 um at placement (r07). Every lane must stay at or under 45 um routed, which leaves 5 um of the 50 um limit for
+  the spread between builds. A script of ours measures them on the placed, the globally routed and the final
+  database.
 - max1 sits inside its quad. Reduce and decide sit in the centre.
 - Issue (check, file control, write-back and bank schedule) sits in the centre just under the band, within about 150
   um of each macro pin. Address flops are copied toward the risk column if placed timing asks for it.
@@ -829,6 +834,17 @@ Clock tree
   parasitics and fails on a miss.
 - ``cfg_clk`` drives a small tree for the cfg-side flops, near its pin in the west.
 - Both trees serve shift mode unchanged at 10 ns.
+
+Routing and repair after routing
+--------------------------------
+
+- The eco stage repairs slew, setup and hold on the routed block with its extracted parasitics, then routes again only
+  the nets whose pins changed, the nets of new, resized or moved cells, and the signal nets of the cells that abut a
+  moved cell in its row, whose pins can otherwise lose router access (DRT-1231). Every other wire stays. If the router
+  fails or leaves a violation, the whole block is routed again, and the stage's report says so.
+- Hold is repaired to 14 ps at SS and FF. Our target is at least 6 ps of hold slack at SS, TT and FF in both modes on
+  the final database, because the level above reads a block's hold a few ps worse than the block alone (its port slews
+  and clock-pin driver differ). That target is the project's own, not a limit of the sign-off configuration.
 
 Threshold voltages
 ------------------

@@ -119,3 +119,23 @@ clocks. Area counts standard cells, taps and macros.
      - 0 markers judged
      - 23,068
      - r06_closing.rst
+   * - r07
+     - e59d738
+     - grt, release 1.0 flow (9b9cb45), repeat tests
+     - +20.0
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 23,011
+     - r07_repeat.rst
+   * - r07
+     - e59d738
+     - grt, forwarding cells moved (333e6e4)
+     - +9.1
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 22,984
+     - r07_repeat.rst
