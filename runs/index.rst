@@ -120,7 +120,7 @@ clocks. Area counts standard cells, taps and macros.
      - 23,068
      - r06_closing.rst
    * - r07
-     - e59d738
+     - ec6d382
      - grt, release 1.0 flow (9b9cb45), repeat tests
      - +20.0
      - 0
@@ -130,7 +130,7 @@ clocks. Area counts standard cells, taps and macros.
      - 23,011
      - r07_repeat.rst
    * - r07
-     - e59d738
+     - ec6d382
      - grt, forwarding cells moved (333e6e4)
      - +9.1
      - 0
