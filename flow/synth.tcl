@@ -84,7 +84,7 @@ abc -script $reports/abc.script -D $period -constr $constraints \
 # their module path in front of them. Regions find lane cells by that path.
 # ABC's cells come back in an order that changes from run to run, and the
 # enumeration followed it: the same 73,536 cells got other names in every
-# build, and placement, which reads cells in name order, then differed
+# build, and placement, which starts from the netlist as read, then differed
 # (r07). The design is sorted first.
 sort
 yosys rename -enumerate
