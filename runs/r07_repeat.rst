@@ -33,8 +33,16 @@ and the bytes of the database written (``cmp``).
      - ``cts.odb``
      - equal databases
 
+Synthesis was compared over three builds from an empty ``build/`` at the same RTL and scripts (9b9cb45, ea043b3 and
+7f3185c) and three more runs of ``flow/synth.tcl`` alone. Every run gave 73,536 cells and a netlist of other bytes,
+also under ``setarch -R`` (no address randomization) and with ``read_slang --threads 1``. The cells were the same and
+their names were not: ``yosys rename -enumerate`` numbered ABC's cells in the order in which they came back, which
+changed from run to run. With ``sort`` in front of it, three runs gave equal netlists of 73,536 cells (df43354). A
+``sort`` straight after reading, or after every step, did not serve: the first still changed, the second changed ABC's
+mapping (75,263 cells).
+
 Detailed routing and the eco stage were not run twice. Each takes about 30 GB, and two do not fit side by side. The
-first stage whose result differed is therefore placement, in its last step. A cell flipped differently changes the
+first stage whose result differed is therefore synthesis, in its names, and then placement, in its last step. A cell flipped differently changes the
 legal sites of every cell placed after it, so the difference grows through every later stage. 333e6e4 moves
 ``optimize_mirroring`` to the start of the clock-tree stage, which reads the placed database from disk, where it
 repeated.
@@ -44,6 +52,29 @@ held the thread count. Neither explains the rebuild of 22ff644 that the README f
 no stage input changed between r06 and that rebuild. Also, the r06 record gives lane 0's longest forwarding net as
 38.92 um placed, while both placements here gave 45.32 um from the same inputs. That difference between the r06
 machine and this one was not found.
+
+Two builds of one flow
+======================
+
+ea043b3 and 7f3185c differ only in the eco stage, so their builds from an empty ``build/`` ran the same stage inputs
+up to global route, apart from synthesis's names. Their global-routed databases show the spread that a build without
+df43354 has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - ea043b3
+     - 7f3185c
+   * - worst setup (20 ps asked)
+     - -20.78 ps (``u_issue.outstanding[3]``)
+     - +10.53 ps (``lane[5].u_lane.product_high[12]``)
+   * - cells, area
+     - 88,273, 22,861 um2
+     - 87,463, 22,930 um2
+   * - longest forwarding net (HPWL)
+     - 22.09 um, lane 7
+     - 30.02 um, lane 0
 
 Forwarding nets at placement
 ============================
