@@ -147,6 +147,16 @@ views: $(FLOW_DIR)/final.gds
 	$(call run_logged,views_fast_model,env STAGE=views VIEW_CORNER=fast VIEW_STEP=model VIEWS_DIR=$(VIEWS_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit flow/views.tcl)
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/smew_prc.gds
 
+# MODEL AGAINST FLAT TIMING
+# The hand-off Liberty models against the final database, port by port, at SS
+# and FF, and the early clock-to-output table against flat timing.
+.PHONY: model-compare
+
+model-compare: views
+	@mkdir -p $(CHECKS_DIR)
+	FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) CHECKS_DIR=$(CHECKS_DIR) THREADS=$(THREADS) \
+	  $(OPENROAD_SCRIPT) scripts/model_compare.tcl | tee $(CHECKS_DIR)/model_compare.txt
+
 # UNIT PICTURE
 # The final placement coloured by unit, from the DEF that the final stage
 # writes beside its database.

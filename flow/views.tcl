@@ -36,6 +36,75 @@ if {$::env(VIEW_STEP) eq "model"} {
   read_sdc $reports/model_func_$corner.sdc
   write_timing_model -library_name smew_prc_$corner $views/smew_prc_$corner.lib
 
+  # CLOCK TO OUTPUT TABLE
+  # write_timing_model keeps only the latest clock to output, which makes hold
+  # at the level above optimistic, so the earliest is written beside the model.
+  # Both are read from the arrivals at each output, as the model reads them,
+  # with the derates and then without. Paths from input ports are left out, as
+  # the model has no input delays when it reads them.
+  # write_timing_model leaves the output nets without their parasitics, so
+  # the SPEF is read again. The table comes after the model, because a timing
+  # update ahead of write_timing_model changed the model's clock to output.
+  read_spef $flow_dir/final.spef
+  set times {}
+  foreach derate {with without} {
+    if {$derate eq "without"} {
+      unset_timing_derate
+    }
+    sta::find_timing -full_update
+    foreach port [all_outputs] {
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach {side transition} {min rise min fall max rise max fall} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]
+              || [[[$path start_path] pin] is_top_level_port]} {
+            continue
+          }
+          set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+          set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time $edge])}]
+          set key [list [get_name $port] $clock $edge $derate $side]
+          if {![dict exists $times $key] || ($side eq "min") == ($time < [dict get $times $key])} {
+            dict set times $key $time
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+
+  set text "# smew_prc clock to output, $corner corner ($tag), ps at 10 fF. Written by make views with\n"
+  append text "# flow/views.tcl from $flow_dir/final.odb. Flat timing without derates, and with the\n"
+  append text "# constraints' derates, early on the earliest and late on the latest.\n"
+  append text [format "# %-14s %-9s %-5s %9s %9s %9s %9s\n" port clock edge earliest "early OCV" latest "late OCV"]
+  foreach name [lsort -dictionary [lmap port [all_outputs] {get_name $port}]] {
+    set sources {}
+    foreach key [dict keys $times] {
+      if {[lindex $key 0] eq $name} {
+        lappend sources [lrange $key 1 2]
+      }
+    }
+    set sources [lsort -unique $sources]
+    if {[llength $sources] == 0} {
+      error "views: output $name has no path from a clock"
+    }
+    foreach source $sources {
+      set row {}
+      foreach {derate side} {without min with min without max with max} {
+        set key [list $name {*}$source $derate $side]
+        if {![dict exists $times $key]} {
+          error "views: output $name has no $side path from $source $derate derates"
+        }
+        lappend row [dict get $times $key]
+      }
+      append text [format "%-16s %-9s %-5s %9.1f %9.1f %9.1f %9.1f\n" $name {*}$source {*}$row]
+    }
+  }
+  set file [open $views/smew_prc_${corner}_early_outputs.txt w]
+  puts -nonewline $file $text
+  close $file
+
 } else {
 
   # REFERENCE REGISTERS
