@@ -188,3 +188,61 @@ R1 to R15 and R21 to R22, and the specification's text for R16 to R20. The speci
      - Section Clock tree: a buffer for each macro clock pin, gate clusters of eight, and leaf branches balanced into
        a 20 ps window after the tree.
      - ``scripts/clock_report.tcl`` on the final database; fault entry decision_leaf_buffer_downsized
+
+
+Release 1.1: trading halt
+=========================
+
+The halt change was reviewed in the same way, against the requirements, the plan and the documents of release 1.0,
+for ordinary operation, limits and mode changes, and budgets. The plan was changed for each row, and the
+specification describes the fixed design. The testbench steps named below are parts of bench run test=halt on the
+patched copies (sign-off level ``smew_prc_halt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - high
+     - A cancel is a release only when no loss rises. An account at V = 0 with limit 1,000 and an instrument with
+       L = +100 in scenarios 0 to 7 and -100 in 8 to 15: a buy of q = +5 is accepted, halt is set, and the cancel
+       q = -5 raises scenarios 8 to 15, is within the limit and got reason 3, so the position could not be closed.
+     - Halt rejects only orders with a positive quantity. A zero or negative quantity is checked exactly as without
+       halt.
+     - bench run test=halt, step halt_cancels (that case, then cancels and buys of mixed-sign rows on twelve accounts
+       while halted, with every reason seen)
+   * - H2
+     - high
+     - Halt shared the control word. A release 1.0 program clears the counters by writing 0x0000_0001, which wrote
+       halt to 0, and the next buy within its limit was accepted.
+     - Halt has its own word, 0x0008. The control word keeps its release 1.0 meaning.
+     - bench run test=halt, step halt_counter_clear (clears with halt 1 and 0, halt read back, the next buy's reason
+       and the counters)
+   * - H3
+     - high
+     - A core reset cleared halt. About 18 orders transferred before the take guard lets software write halt again
+       (cycle 37 after reset) were checked without it, and a halt write acknowledged just before the reset was undone.
+     - A core reset sets halt to 1, and software clears it after checking the tables.
+     - bench run test=halt, step halt_core_reset (reset in mid-traffic with halt 0 and with halt 1, the first order
+       after the reset, a read and a write raised in the first cycle after it), step halt_cfg_reset (a cfg reset
+       leaves halt)
+   * - H4
+     - medium
+     - A single halt copy beside the decide logic halts an order transferred before the request edge, because the
+       order decides up to nine cycles after its transfer.
+     - Each order takes halt in its cycle 3, the latest cycle that keeps every order transferred before the request
+       edge on the old value, and carries it in flags of its own to decide. The flags are counted in the ECO's cells.
+     - bench run test=halt, step halt_write_sweep (48 halt writes against a stream at the full rate, every order held
+       to the split of section Where requests meet)
+   * - H5
+     - medium
+     - Stitching the new flops into the nearest chain can put a core_clk flop into chain 15, on cfg_clk, where shift
+       hold is not timed across the clocks.
+     - New core_clk flops join chains 0 to 14 only, and never follow a synchronizer's first stage.
+     - scan shift check on the ECO database, with the chain lengths in its run record. Not run yet, because the ECO
+       database is not built yet.

@@ -170,13 +170,14 @@ Decision word
      - the order's tag
    * - [32]
      - accept
-     - 1 when the order is accepted, which is when reason is not 2
+     - 1 when the order is accepted, which is when reason is 0 or 1
    * - [54:33]
      - margin
      - signed two's complement, 22 bits, given whatever the outcome
    * - [57:55]
      - reason
-     - 0 accepted within limit, 1 accepted release, 2 rejected over limit. Codes 3 to 7 do not occur.
+     - 0 accepted within limit, 1 accepted release, 2 rejected over limit, 3 rejected while halted (new in release
+       1.1). Codes 4 to 7 do not occur.
    * - [60:58]
      - flags
      - the order's flags
@@ -213,10 +214,14 @@ two's complement, except the tier. Products and sums are exact before ``sat22``,
      - 1
      - 1
      - vector V'
-   * - some P[s] > 0 and margin <= limit, signed
+   * - some P[s] > 0 and margin <= limit, signed, and not halted
      - 1
      - 0
      - vector V'
+   * - some P[s] > 0 and margin <= limit, signed, halted and q > 0 (release 1.1)
+     - 0
+     - 3
+     - vector V, unchanged
    * - some P[s] > 0 and margin > limit, signed
      - 0
      - 2
@@ -227,6 +232,10 @@ two's complement, except the tier. Products and sums are exact before ``sat22``,
 - A cancel is a release only when no scenario's loss rises. A negative quantity on a row that holds a negative loss
   raises that scenario's loss, so it is checked like any order.
 - q = -2048 with L[s] = -2048 gives P[s] = 2\ :sup:`21` - 1.
+- New in release 1.1: halted means that the order took halt = 1 (section Where requests meet). Halt stops only
+  orders with a positive quantity that would be accepted with reason 0. A cancel on a row of mixed signs raises some
+  losses, and it is checked exactly as without halt, so that a position can still be closed. A release keeps
+  reason 1, and an order over its limit keeps reason 2. The margin is given as computed.
 
 This is the rule of the Smew-PRC specification, section Function, where the reference model is named as the bit-exact
 definition.
@@ -396,7 +405,7 @@ Register map
      - content
    * - 0x0000
      - read
-     - ID, 0x5052_4301
+     - ID, 0x5052_4302 (release 1.0: 0x5052_4301)
    * - 0x0001
      - read
      - configuration: [7:0] lanes (16), [15:8] file entries (8), [23:16] decision slots (8), [31:24] zero
@@ -408,7 +417,7 @@ Register map
      - decisions accepted
    * - 0x0004
      - read
-     - decisions rejected
+     - decisions rejected, halted orders included
    * - 0x0005
      - read
      - cancels
@@ -418,6 +427,10 @@ Register map
    * - 0x0007
      - write
      - control: writing 1 to bit 0 clears all five counters. Reads 0.
+   * - 0x0008
+     - read, write
+     - halt (new in release 1.1): bit 0 ``halt``. Other bits read 0 and are ignored on write. A core reset sets it to
+       1.
    * - 0x1000 + 8i + w
      - read, write
      - risk row i (0 to 255), word w (0 to 7)
@@ -491,7 +504,7 @@ Counters
      - T + 10
    * - 0x0004
      - decisions rejected
-     - rejected order
+     - rejected order, reason 2 or 3
      - T + 10
    * - 0x0005
      - cancels
@@ -554,6 +567,19 @@ A core reset can make an access act twice (section Resets).
      - The value counts the events whose event cycle is before the take cycle. Events in cycles that end before the
        request edge are included, and events in cycles after the ack cycle begins are not. In between the split is
        free, and the included events are a prefix in event-cycle order.
+   * - halt write against orders (release 1.1)
+     - Each order takes halt in its cycle T + 3, and a halt write lands at the end of its take cycle K. The orders
+       transferred up to cycle K - 3 are therefore decided with the old value, and the orders transferred from cycle
+       K - 2 on with the new one. The take is the second core cycle that starts after the request edge, or the third
+       when the first synchronizer flop resolves late (section Access time), except that after a core reset no take
+       comes before cycle 37 after reset. Orders whose transfer cycle ends no later than the request edge are
+       therefore decided with the old value, and orders transferred after the ack cycle begins with the new one. When
+       the take guard has run out, which in normal operation it has by the request edge, the order transferred in the
+       core cycle in which the request edge falls may take either value, and every order transferred in a later cycle
+       takes the new one.
+   * - halt write against a counter clear (release 1.1)
+     - Independent. The control word 0x0007 clears the counters and never changes halt, and a halt write never
+       changes a counter.
    * - counter clear against a count
      - The counter then holds the events after the take cycle. The event of the take cycle is lost. Events after the
        ack cycle begins are counted, and for those in between the split is free, as for a read.
@@ -596,6 +622,10 @@ Core reset alone
   still shown in cycle X can be handed out in that cycle. Any other order transferred before the reset and not yet
   handed out is lost and gets no decision.
 - The counts of conditions 1 and 2 of section Order port restart, and the counters read 0.
+- New in release 1.1: halt is 1 from the first reset cycle on, so every order transferred after the reset is decided
+  as halted until a halt write is taken, in cycle 37 after reset at the earliest. A halt write in progress at the
+  reset is handled like any other access in progress (items below). It may be performed before the reset, and unless
+  its acknowledge comes during the reset it is performed after it.
 - Each account row holds the result of a prefix of the account's history, which is its accepted orders and its
   register writes in the order in which they took effect, with vector, limit and tier consistent. The prefix includes
   each accepted order whose cycle T + 10 is at least 32 cycles before cycle X, and each write that was
@@ -625,7 +655,7 @@ cfg reset alone
   can happen up to 3 core cycles after the end of cycle Y, and it then runs to completion like any access. Its effect
   and its hold on the account come no later than 32 core cycles after the end of cycle Y. For orders it is an access
   with an unknown take cycle, whose access window runs from its request edge to the end of cycle 4 after the reset.
-- Orders, decisions and counters carry on unaffected.
+- Orders, decisions and counters carry on unaffected, and so does halt (release 1.1).
 - The port samples ``cfg_req`` from the end of cycle 4 after reset on, and up to three cycles later while the core still
   completes an abandoned access. A ``cfg_req`` high then, whether held through the reset or raised after it, is a new
   request with the inputs then on the port. A master that holds the abandoned request therefore has it performed once

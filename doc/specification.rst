@@ -59,6 +59,10 @@ The decision follows these rules:
   quantity is therefore a release.
 - Any other order is accepted with reason 0 when margin <= limit, both signed, and rejected with reason 2 otherwise. A
   negative quantity on a row that holds a negative loss raises that scenario's loss, so it is checked like any order.
+- New in release 1.1: while the halt register is 1, an order with a positive quantity that the two rules above
+  would accept with reason 0 is rejected with reason 3 (halted). An order with a zero or negative quantity is checked
+  as above, so a cancel can still close a position, and an order over its limit keeps reason 2. Halt and the point at
+  which each order takes it are given in section Halt.
 - An accepted order, with either reason, writes V' into the account. A rejected order leaves V as it was.
 - The decision carries the margin whatever the outcome.
 
@@ -136,7 +140,7 @@ before (cycle -1), while it waits on the pins.
      - fill, mul1
      - On a miss, write port 1 fills the entry (vector to the lanes, limit and tier to the control). The credit table
        is read at the tier, taken from the bank register on a miss and from the entry on a hit. The limit is taken the
-       same way. First half of the multiply.
+       same way. First half of the multiply. The order takes the halt register into its halt flag (release 1.1).
    * - 4
      - mul2
      - P is saturated and registered. The credit row is registered beside the credit macro.
@@ -155,8 +159,8 @@ before (cycle -1), while it waits on the pins.
      - 4 to 1 in the reduce unit.
    * - 9
      - decide
-     - Limit compare, release rule (OR of the lanes' P > 0 flags, pipelined) and reason. The accept bit is registered
-       and copied into each lane.
+     - Limit compare, release rule (OR of the lanes' P > 0 flags, pipelined), halt rule (release 1.1) and reason. The
+       accept bit is registered and copied into each lane.
    * - 10
      - commit
      - On accept, write port 2 writes V' (carried from cycle 5) into the entry, which turns dirty. The decision word
@@ -368,6 +372,10 @@ Where requests meet
      - The word changes in one cycle. An order reading the row (cycle 1 for risk, cycle 3 for credit) after that cycle
        uses the new word, and one reading before uses the old. Each field changes whole, but a row changes one word at
        a time.
+   * - halt register (release 1.1)
+     - halt write and orders
+     - The write lands at the end of its take cycle K, and each order reads halt in its cycle T + 3. Orders transferred
+       up to cycle K - 3 are decided with the old value, and orders transferred from cycle K - 2 on with the new one.
    * - one counter
      - count and clear in one cycle
      - The clear wins, and the event is not counted.
@@ -417,7 +425,7 @@ given in the cycle in which a cfg reset takes effect.
 Performing an access
 --------------------
 
-- Registers at 0x0000 to 0x0007 take one core cycle. A counter read captures the counter in the take cycle.
+- Registers at 0x0000 to 0x0008 take one core cycle. A counter read captures the counter in the take cycle.
 - A risk or credit word is a read-modify-write of the whole macro row (192 bits over three risk parts, 256 bits of
   credit). The row is read in a free cycle of that table into a 384-bit holding register kept for register accesses, not
   the register that orders use, merged with the word, and written in a later free cycle. A word read reads the row in a
@@ -439,6 +447,29 @@ The wait in step 2 ends because the hold stops new orders on the account. The la
 transfer, and its commit is in the bank within 32 cycles. Starting the access in the take cycle itself would race with
 an order checked before the hold and transferred in the cycle after the take, whose write-back would then erase the
 register write.
+
+Halt
+----
+
+New in release 1.1. The halt register is one flop in ``prc_cfg_core``, read and written at word 0x0008, bit 0. A
+write loads bit 0 of its data at the end of its take cycle, and the other bits are ignored. A core reset sets halt to
+1, so that the port takes no new risk after power-up or after a core reset until software has checked the account rows
+(a core reset can lose the last commits, section Resets) and written 0. A cfg reset alone leaves halt as it is. The
+control word 0x0007 keeps its release 1.0 meaning, so clearing the counters never changes halt.
+
+Each order takes halt in its cycle 3, ANDed with the inverted sign bit of its quantity, into a flag that travels with
+it beside its cancel flag to the decide stage. Cycle 3 is the latest cycle that keeps every order transferred before
+the request edge on the old value (section Where requests meet, and the Smew-PRC interface specification, section
+Where requests meet). At decide the accept term is
+
+.. code-block:: text
+
+   accept = release OR (within limit AND NOT halted)
+
+The halted flag comes from a flop, so it joins the limit compare's result in the same AND-OR gate, and the path from
+the compare to the lanes' accept copies gets no extra level. Reason 3 is encoded in the reason register, which does
+not feed accept. A zero quantity is a release, so the sign bit alone tells a positive quantity apart here. A halted
+order is rejected, so it counts in the rejected counter and commits nothing.
 
 Counters
 --------
@@ -470,11 +501,12 @@ Core reset alone
    only be commits of the last 32 cycles before the reset. Each bank row holds the account after some prefix of its
    accepted orders, because a write-back writes the whole row in one cycle. ``busy`` and ``done`` clear, so a register
    access in progress is taken again after the reset, and one already performed may be performed a second time.
+   In release 1.1 the halt register is set to 1.
 
 cfg reset alone
    ``cfg_ack`` stays low and ``xreq`` drops. The core finishes any request it has taken. A request that the core was
    taking at that moment takes effect or not, but never in part. The cfg side takes a new request only once
-   ``busy_sync`` reads idle. Orders are unaffected.
+   ``busy_sync`` reads idle. Orders are unaffected, and so is the halt register (release 1.1).
 
 Both resets
    Each domain behaves as above, and the block starts clean apart from the macro contents.
@@ -861,6 +893,59 @@ failing test. Four such changes have been made.
 - ec6d382 makes the lanes' write-port assertion wait for the first reset as well, for the same reason. It
   fired at time 0 in the bench run that starts with every flop at 1, once the decision queue's assertion no longer
   stopped that run first. Only the assertion changed.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the trading halt (sections Function, Halt, Where requests meet and Resets, and in the Smew-PRC
+interface specification the decision word, the register map, section Where requests meet and section Resets). It is
+built as a functional ECO on the routed database of release 1.0.1, whose RTL is that of release 1.0. The frozen
+rtl/, model/ and tb/ stay as they are, so that make still rebuilds release 1.0.1. The change is a patch in eco/,
+which ``make eco-sources`` applies to copies of the three folders under build/eco/src, and sign-off level
+``smew_prc_halt`` judges those copies (eco/design.json) under the same locked limits.
+
+The patch adds these cells to the netlist. Gate counts are our estimate before synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - item
+     - cells
+     - logic
+   * - ``u_cfg_core.halt``
+     - 1 flop
+     - halt register, set by the core reset
+   * - ``u_issue.stage_halted[4]`` to ``[9]``
+     - 6 flops
+     - each order's halted flag, cycles 4 to 9
+   * - halt write decode
+     - 2 gates
+     - word 0x0008 from the take, shared with the counter clear's decode of 0x0007
+   * - halt next state
+     - 2 gates
+     - load on a write, 1 on reset
+   * - read-back
+     - 2 gates
+     - bit 0 of the control read data at 0x0008
+   * - ID word
+     - 0 to 1 gate
+     - bits 0 and 1 of the ID swap their decode
+   * - halted flag
+     - 1 gate
+     - halt AND NOT the sign of the quantity, in front of stage 4
+   * - accept
+     - 1 gate
+     - the OR of release and within limit becomes an AND-OR with the halted flag
+   * - reason
+     - 2 gates
+     - reason bits 0 and 1 take the halted flag
+
+That is 7 scan flops and about 11 gates. The flops join core_clk chains 0 to 14.
+
+The new RTL was run on the patched testbench only. Placement, routing, timing and the scan check of the ECO are
+made on the ECO database and are recorded with that run.
 
 
 Sizing parameter
