@@ -176,6 +176,34 @@ reset-xcheck: $(FLOW_DIR)/synth.v
 
 checks: check-floorplan vt-mix forwarding-nets clock-report scan-shift reset-xcheck
 
+# RELEASE 1.1 SOURCES
+# Release 1.1 (the trading halt) is a patch on copies of the frozen RTL, model
+# and testbench, so that rtl/, model/ and tb/ still rebuild release 1.0.1. The
+# copies are made again when a source or a patch changes, and a hunk that does
+# not apply exactly, without offset or fuzz, stops the build.
+ECO_DIR ?= build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv)) $(ECO_PATCHES)
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_DIR)/src/applied
+
+$(STAMPS)/eco_sources.sha: FORCE
+	$(call stamp,$(ECO_INPUTS),)
+
+$(ECO_DIR)/src/applied: $(STAMPS)/eco_sources.sha
+	rm -rf $(ECO_DIR)/src $(ECO_DIR)/src.tmp
+	mkdir -p $(ECO_DIR)/src.tmp
+	cp -r rtl model tb $(ECO_DIR)/src.tmp/
+	for patch_file in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(ECO_DIR)/src.tmp < $$patch_file \
+	    | tee $(ECO_DIR)/patch.log || exit 1; \
+	  if grep -q '^Hunk' $(ECO_DIR)/patch.log; then echo "$$patch_file does not apply cleanly"; exit 1; fi; \
+	done
+	cp $(STAMPS)/eco_sources.sha $(ECO_DIR)/src.tmp/applied
+	mv $(ECO_DIR)/src.tmp $(ECO_DIR)/src
+
 # CI
 # Each step ends with a line that .ci/run counts.
 .PHONY: ci ci-bench ci-flow ci-early ci-floorplan
@@ -204,6 +232,13 @@ early: $(FLOW_DIR)/place.odb
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/smew_prc.bench
+
+HALT_CONFIG := signoff/smew_prc_halt.toml
+
+.PHONY: halt-bench
+
+halt-bench: eco-sources
+	signoff run $(HALT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/halt.bench
 
 model:
 	$(MAKE) -C model/murphi
