@@ -944,8 +944,13 @@ The patch adds these cells to the netlist. Gate counts are our estimate before s
 
 That is 7 scan flops and about 11 gates. The flops join core_clk chains 0 to 14.
 
-The new RTL was run on the patched testbench only. Placement, routing, timing and the scan check of the ECO are
-made on the ECO database and are recorded with that run.
+So far the patched copies have been judged by ``signoff run signoff/smew_prc_halt.toml --only
+lock,design,bench,coverage,mutants``, which passed these five groups: every bench run, bench run test=halt included,
+100% of lines and branches, and 27 of 30 mutants with 20 of 20 in control logic. No mutant of that draw fell in the
+halt logic, so the halt steps of the testbench are shown by their own checks only. The workload run kept 2.000
+cycles per order over both banks, 6.000 on one account and 11 cycles from order to decision, and test=halt measured
+2.000 cycles per order with every order halted. Synthesis, the ECO itself, timing, the layout checks and the scan
+check of the ECO database are not run yet.
 
 
 Sizing parameter

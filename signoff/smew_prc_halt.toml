@@ -27,3 +27,13 @@ model = ["build/eco/src/tb/prc_macro_models.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["build/eco/src/tb/prc_macro_models.sv"]
+
+# SCAN
+# As at level smew_prc. The mutant analysis also reads the held scan_en, to set
+# aside mutants that show only when a clock gate's test pin rises.
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace every flop and sixteen chains are stitched by location after global placement"

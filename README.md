@@ -109,6 +109,32 @@ of memory in the routing stages), or `make views` for the views alone.
 
 
 
+## Release 1.1, trading halt (function side)
+
+Release 1.1 adds a halt word (0x0008): while it is 1, an order with a positive quantity that would be accepted with
+reason 0 is rejected with reason 3, and cancels are checked as before. A core reset sets it, and the ID word reads
+0x5052_4302. The Smew-PRC specification, section Release 1.1, lists the changes and counts the ECO's new cells (7
+flops, about 11 gates). Release 1.1 is a functional ECO on the release 1.0.1 database, so rtl/, model/ and tb/ stay
+frozen. `make eco-sources` applies the patches in eco/ to copies under `build/eco/src`, and sign-off level
+`smew_prc_halt` (`signoff/smew_prc_halt.toml`, `eco/design.json`) judges the copies with the locked limits. Its ECO
+flow, database, [frozen] table and layout settings are not in place yet, so only the function groups have run:
+
+| item | result | run |
+| --- | --- | --- |
+| bench, 12 runs on the patched copies, test=halt included | 16 of 16 bench items pass | `signoff run signoff/smew_prc_halt.toml --only lock,design,bench,coverage,mutants` |
+| coverage of the patched RTL | 100% lines, 100% branches | same run |
+| mutants on the patched RTL | 90% (27 of 30), control 100% (20 of 20); no mutant of the draw fell in the halt logic | same run, before the [[inserted]] table joined `smew_prc_halt.toml` |
+| throughput, accounts over both banks | 2.000 cycles per order (2 allowed), 2.000 with every order halted | same run, workload and test=halt |
+| throughput, one account | 6.000 cycles per order (6 allowed) | same run, workload |
+| order to decision | 11 cycles (12 allowed) | same run, workload; every run holds each decision to 11 cycles |
+| level smew_prc, same groups | SIGNOFF PARTIAL, lock, design, bench, coverage and mutants pass (100% lines and branches, mutants 93.3%, control 100%) | `signoff run signoff/smew_prc.toml --only lock,design,bench,coverage,mutants` |
+
+The survivors are the two of release 1.0 (the risk and credit output registers loading in every cycle) and a clock
+gate's test pin stuck at 0. The run had no [[inserted]] table holding `scan_en` at 0, which is what lets the command set
+the third aside, as it does at level smew_prc; the table is now in the configuration and the run is not yet repeated
+with it. Not run yet for release 1.1: synthesis and the ECO on the routed database, gate simulation, equivalence, timing,
+layout checks and the scan shift check of the ECO database (review row H5).
+
 ## RTL freeze
 
 The RTL was frozen at commit e59d738. The outline that 54% starting utilization and 1.4:1 give at that netlist (8,887
@@ -127,6 +153,7 @@ fired at time 0 in a run that starts with every flop at 1 (assertions only, no l
 | views/ | our behavioural model of fakeram7_64x256, which the kit ships empty, for the four-state reset check |
 | model/ | the bit-exact reference model used by the bench, and the Murphi protocol models |
 | tb/ | the self-checking testbench and its macro models, which record every access at the macro pins |
+| eco/ | release 1.1 as patches on rtl/, model/ and tb/, and the design description of its copies |
 | doc/ | specification, interface, design review, integration notes (reStructuredText) |
 | flow/ | Yosys and OpenROAD scripts per stage, SDC per mode, templates of the hand-off SDC, the layout picture script |
 | scripts/ | own checks for what the sign-off command does not measure, and the slack table of a run |
@@ -151,6 +178,8 @@ make gds         # on through clock trees, routing, the eco and vt stages, and G
 make views       # hand-off views: GDS, LEF abstract, netlist, SPEF, SDC per mode and corner, Liberty per corner
 make signoff     # every stage, the views, the whole sign-off run and the own checks
 make model       # the Murphi protocol models (outside CI)
+make eco-sources # release 1.1: the patched copies of rtl/, model/ and tb/ under build/eco/src
+make halt-bench  # release 1.1: lock, design, bench, coverage and mutants of level smew_prc_halt
 ```
 
 `build/` holds every result and can be a link to a cache folder. Threads are pinned by `THREADS` (8 by default), so a
