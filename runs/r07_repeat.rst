@@ -111,7 +111,8 @@ across the slice, are left out. Detailed placement then legalizes them with the 
      - 0
      - 0
 
-The worst paths at both stages are the multipliers' product registers, not the forwarding paths.
+The worst paths at both stages are the multipliers' product registers, not the forwarding paths. ``r07_placed_units.png``
+(``flow/unit_picture.py`` on this placement) shows each slice north of its lane's logic.
 
 Each lane's longest forwarding net at placement with 333e6e4, in um (HPWL):
 

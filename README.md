@@ -9,9 +9,12 @@ lanes, an eight-entry in-flight account file and ten SRAM macros, built for a 91
 
 ![smew_prc after routing, run r06](runs/r06_routed.png)
 
-The block is **signed off**: in run r06, built from an empty `build/` in a clean checkout and brought to 9c15335,
-`make signoff` ends in SIGNOFF PASS, every own check passes, and `signoff run --release` on the same build passes
-too. Release 1.0 is tagged `v1.0` at 9c15335. `signoff/pending` is empty. The table gives each target with its measured figure and the run and commit that made it.
+![smew_prc placed, coloured by unit, run r07 with the forwarding cells moved (333e6e4)](runs/r07_placed_units.png)
+
+Release 1.0 (commit 9c15335) is **signed off**: in run r06, built from an empty `build/` in a clean checkout and
+brought to 9c15335, `make signoff` ends in SIGNOFF PASS, every own check passes, and `signoff run --release` on the same
+build passes too. `signoff/pending` is empty. Release 1.0.1 is not cut yet: its flow changes have landed (see What is closed
+and what is open), and its release run from one commit is still to be made. The table gives each target with its measured figure and the run and commit that made it.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -50,6 +53,29 @@ last `make signoff` there rebuilt nothing but the views.
 
 ## What is closed and what is open
 
+The figures in the table above are release 1.0's, from r06. Since then, on main (run records r07):
+
+- Builds repeat from synthesis through global route. Synthesis named ABC's cells in a different order in every run
+  (same 73,536 cells), and placement's mirroring step flipped a different cell from one run to the next. df43354 sorts
+  the design before the names are given and 333e6e4 moves mirroring to the clock-tree stage. Three synthesis runs
+  then gave equal netlists, and placement (apart from mirroring), the clock tree and global route gave equal
+  databases from equal inputs. Detailed route and the eco stage have not been run twice. Two builds made before
+  df43354 differed at global route by 31 ps of setup (-20.8 and +10.5 ps) and 8 um of forwarding net.
+- Forwarding nets: the read multiplexer of each file slice is moved halfway between its drivers and loads after
+  global placement. Lane 0's longest net went from 45.3 to 26.2 um placed; two builds read 22.1 and 30.0 um at global
+  route (limit 50 um, target 45 um routed). Routed lengths of this placement are not measured yet.
+- The eco stage keeps the routed wires. It clears the route guides of every net it does not change, because the
+  router otherwise drew every net again, and it also routes the nets of cells that abut a moved cell, because a kept
+  pin there lost its access (DRT-1231). It has not yet finished on a routed block, so the number of nets rerouted and
+  the slack movement on unchanged paths are not measured. Its fallback routes the whole block and says so.
+- Hold is repaired 14 ps clear in the eco stage, for the target of at least 6 ps at every corner in both modes. Not
+  yet measured by a sign-off run.
+- Hand-off views get a table of the earliest and latest clock to output per output and corner, because the Liberty
+  model carries only the latest. `make model-compare` compares the models with flat timing. Both ran only on a
+  stand-in database (the clock-tree database with estimated parasitics), not on a routed block.
+- Release 1.1's function (the trading halt) is specified and given as patches in `eco/`, with the bench, coverage and
+  mutants passing at level `smew_prc_halt` (section Release 1.1). The ECO on the routed database is not started.
+
 Closed:
 
 - the specification, interface, integration notes and design-review documents, and the Murphi models of the
@@ -68,12 +94,14 @@ Closed:
 
 Open, listed here and not in `signoff/pending`, which is empty:
 
+- release 1.0.1: one `make signoff` from an empty `build/` at one commit, `signoff run --release` on that build, the
+  renewed record and the run record. Until then the figures of the items above are from stage runs, not sign-off;
 - two mutants survive, the risk and credit output registers loading in every cycle. They are equivalent at every port
   and every stated behaviour, and the specification gives the argument (section Memories);
-- hold at FF has 2.2 ps left, on a bank write enable and the scan paths of lane 15. The tree is balanced at SS, and its
-  skew at FF is 44.5 ps;
-- the timing model carries no OCV and one clock to output per edge (see Hand-off);
-- the DRC deck ran on its default draw of windows.
+- in r06, hold at FF has 2.2 ps left, on a bank write enable and the scan paths of lane 15;
+- the timing model carries no OCV, and its comparison with flat timing on routed views is the r04 one;
+- the DRC deck ran on its default draw of windows;
+- release 1.1: the ECO, its [frozen] table and layout checks, and review row H5 (scan shift on the ECO database).
 
 ## Hand-off
 
@@ -104,10 +132,16 @@ what `make views` writes into `build/views` from a clean checkout of the tag (`m
 | timing models, SS and FF | `smew_prc_slow.lib`, `smew_prc_fast.lib` |
 | constraints, functional and shift mode, per corner | `smew_prc_func_slow.sdc`, `smew_prc_func_fast.sdc`, `smew_prc_shift_slow.sdc`, `smew_prc_shift_fast.sdc` |
 
-To rebuild it: `git clone`, `git checkout v1.0`, `make signoff THREADS=8` (about 2 hours on eight threads, up to 31 GB
-of memory in the routing stages), or `make views` for the views alone.
+To rebuild it: `git clone`, `git checkout 9c15335` (tag `v1.0` where the clone has it), `make signoff THREADS=8`, or
+`make views` for the views alone. Its build is not one that repeats: synthesis and placement of 9c15335 give another
+layout in every build. The routing stages take up to 31 GB of memory. The whole rebuild was not timed here in one run.
 
 
+
+## Release 1.0.1
+
+Release 1.0.1 keeps the RTL of 1.0 and carries the flow changes listed under What is closed and what is open. It
+is not cut yet.
 
 ## Release 1.1, trading halt (function side)
 
