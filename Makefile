@@ -99,17 +99,16 @@ $(STAMPS)/route.sha: $(FLOW_DIR)/grt.odb FORCE
 	$(call stamp,$< $(COMMON) flow/route.tcl,$(THREADS))
 
 # The last setup and hold misses are repaired on the routed database, with its
-# extracted parasitics, and only the nets that the repair touched are routed again.
-# The repair and the detailed route of the changed nets run in sessions of
-# their own, in two rounds: a pin on which the router stops has its net routed
-# with the changed ones in the second round, and after that the whole block is
-# routed again (flow/eco_rounds.sh).
+# extracted parasitics. The repair and the detailed route run in sessions of
+# their own (flow/eco_rounds.sh). ECO_ROUTE=whole removes every signal wire and
+# routes the block again from its guides, because a route of the changed nets
+# alone stopped on DRT-1231 at kept pins in r08.
 $(STAMPS)/eco.sha: $(FLOW_DIR)/route.odb FORCE
 	$(call stamp,$< $(COMMON) flow/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl flow/eco_rounds.sh flow/extract.tcl flow/clock_balance.tcl flow/clock_trim.tcl,$(THREADS))
 
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run_logged,eco_extract,env STAGE=eco EXTRACT_FROM=route openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl)
-	$(call run_logged,eco,env STAGE=eco flow/eco_rounds.sh flow/eco.tcl eco eco)
+	$(call run_logged,eco,env STAGE=eco ECO_ROUTE=whole flow/eco_rounds.sh flow/eco.tcl eco eco)
 
 # Setup is repaired once more on the eco's own routing, by threshold swaps
 # alone, which keep every wire. One session chooses the swaps on extracted
@@ -377,13 +376,18 @@ model:
 	$(MAKE) -C model/murphi
 
 # Both levels: release 1.0.1 at smew_prc, then its ECO, release 1.1, at
-# smew_prc_halt. The own checks run whatever the verdicts, and the target fails
-# if any run or check does.
-signoff: views halt-views
+# smew_prc_halt. The ECO starts once the first level's run and checks have
+# ended. The own checks run whatever the verdicts, and the target fails if any
+# run or check does.
+.PHONY: signoff-prc
+
+signoff-prc: views
 	status=0; signoff run $(CONFIG) --out $(SIGNOFF_DIR)/smew_prc || status=$$?; \
-	$(MAKE) -k checks || status=1; \
-	signoff run $(HALT_CONFIG) --out $(SIGNOFF_DIR)/smew_prc_halt || status=$$?; \
-	$(MAKE) halt-checks || status=1; exit $$status
+	$(MAKE) -k checks || status=1; exit $$status
+
+signoff:
+	status=0; $(MAKE) signoff-prc || status=1; \
+	$(MAKE) halt-signoff || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

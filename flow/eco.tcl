@@ -157,6 +157,22 @@ proc unwire {nets} {
   }
   return $count
 }
+
+# WHOLE-BLOCK ROUTE
+# With ECO_ROUTE=whole every signal wire is removed and the router draws the
+# block again from the updated guides, as in release 1.0. Routing only the
+# changed nets stopped on DRT-1231 at kept pins in every r08 round, each an
+# hour or more in, so the release build routes the whole block.
+set whole [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "whole"}]
+set repair_nets [dict size $changed_nets]
+if {$whole} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+
 # Nets of pins on which an earlier round's router stopped (flow/eco_rounds.sh).
 foreach net [stop_pin_nets] {
   puts "eco: net [$net getName] is routed again after a router stop on its pin"
@@ -183,11 +199,17 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 # DETAILED ROUTE
 # In a session of its own (flow/eco_route.tcl), from the database written
 # here, with guides on the changed nets only (flow/eco_rounds.sh).
-puts "eco: [keep_other_wires $changed_nets] nets keep their route guides"
+if {$whole} {
+  puts "eco: every signal wire removed, the whole block is routed again from its guides"
+} else {
+  puts "eco: [keep_other_wires $changed_nets] nets keep their route guides"
+}
 
 set file [open $reports/eco.txt w]
 puts $file "cells new, resized or moved: [llength $changed_cells], of them with new pin shapes or places: [llength $moved_cells]"
 puts $file "signal nets to route again: $rerouted, of them beside moved cells: $neighbour_nets, crossing moved cells: [llength $crossing]"
+puts $file "nets that the repair changed, with their row neighbours: $repair_nets"
+puts $file "whole block routed again: [expr {$whole ? "yes" : "no"}]"
 close $file
 
 global_connect

@@ -392,8 +392,10 @@ close $file
 
 step "repair"
 # REPAIR
-# Timing is repaired by sizing and new buffers, hold 14 ps clear as in release
-# 1.0.1. Start cells that keep their master stay locked while new and resized
+# Timing is repaired by sizing and new buffers, hold 8 ps clear: the target of
+# 6 ps with 2 ps for the new routing. The release's whole-block route leaves
+# many endpoints between 8 and 14 ps, which a wider margin would buffer too.
+# Start cells that keep their master stay locked while new and resized
 # cells are legalized; the report counts the start cells that were resized or
 # moved.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -401,7 +403,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 14
+repair_timing -hold -hold_margin 8
 legalize_new
 step "check placement"
 check_placement -verbose
