@@ -870,10 +870,11 @@ Clock tree
 Routing and repair after routing
 --------------------------------
 
-- The eco stage repairs slew, setup and hold on the routed block with its extracted parasitics, then routes again only
-  the nets whose pins changed, the nets of new, resized or moved cells, and the signal nets of the cells that abut a
-  moved cell in its row, whose pins can otherwise lose router access (DRT-1231). Every other wire stays. If the router
-  fails or leaves a violation, the whole block is routed again, and the stage's report says so.
+- The eco stage repairs slew, setup and hold on the routed block with its extracted parasitics, removes every signal
+  wire and routes the whole block again from the updated guides, in a session of its own. A route of only the changed
+  nets, their row neighbours and the nets crossing moved cells stopped on DRT-1231 (a kept pin without an access
+  point) in every attempt of r08, so keeping the other wires is not part of release 1.0.1. The same code, without the
+  whole-block switch, routes the release 1.1 ECO.
 - Hold is repaired to 14 ps at SS and FF. Our target is at least 6 ps of hold slack at SS, TT and FF in both modes on
   the final database, because the level above reads a block's hold a few ps worse than the block alone (its port slews
   and clock-pin driver differ). That target is the project's own, not a limit of the sign-off configuration.
@@ -992,7 +993,7 @@ The patch is a list of cells, connections and removals, which ``flow/halt_eco.tc
 name. New registers become scan flops, take the leaf clock net and scan-enable net of the nearest register on the
 same clock root, and join core chains 0 to 14 after the nearest chain member that is neither a chain end nor a
 synchronizer's first stage. Start cells keep their places: they are locked while the new cells are legalized. Timing
-is repaired with a 5 ps setup margin and 14 ps hold margin. The nets that changed are routed again, with the nets of
+is repaired with a 5 ps setup margin and an 8 ps hold margin. The nets that changed are routed again, with the nets of
 row neighbours of new cells and every net whose route guides on M1 to M3 cross a new cell. The random simulation
 only finds the patch; the equivalence check of sign-off level ``smew_prc_halt``, against the resynthesised patched
 RTL, decides whether it is right.
