@@ -329,14 +329,9 @@ halt-signoff: halt-views
 
 # CI
 # Each step ends with a line that .ci/run counts.
-# CI runs the function groups of both levels and stays near 20 minutes. The
-# flow through placement, with its early sign-off and floor-plan check, is
-# make flow-check, run by hand before a layout run.
-.PHONY: ci flow-check ci-bench ci-halt-bench ci-flow ci-early ci-floorplan
+.PHONY: ci ci-bench ci-halt-bench ci-flow ci-early ci-floorplan
 
-ci: ci-bench ci-halt-bench
-
-flow-check: ci-flow ci-early ci-floorplan
+ci: ci-bench ci-halt-bench ci-flow ci-early ci-floorplan
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/smew_prc.bench

@@ -228,8 +228,8 @@ off.
 ## Use
 
 ```
-make ci          # the test command: lock, design, bench, coverage and mutants of both levels
-make flow-check  # the flow through placement and its checks, signoff --early on the placed database, the floorplan check
+make ci          # the test command: lock, design, bench, coverage and mutants of both levels, the flow through
+                 # placement and its checks, signoff --early on the placed database, the floorplan check
 make place       # synthesis, floorplan, power grid and placement; a stage reruns only when its inputs' content changes
 make gds         # on through clock trees, routing, the eco and vt stages, and GDS
 make views       # hand-off views: GDS, LEF abstract, netlist, SPEF, SDC per mode and corner, Liberty per corner
