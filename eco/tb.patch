@@ -635,7 +635,7 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
    // MAIN
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
-@@ -2644,10 +3125,15 @@
+@@ -2644,20 +3125,29 @@
        "extremes": watchdog_ns = 200000.0;
        "file": watchdog_ns = 300000.0;
        "counters": watchdog_ns = 200000.0;
@@ -648,14 +648,29 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
 +    // Software clears halt once the core is out of reset; the halt test starts halted.
 +    if (test_name != "halt")
 +      cfg_write_word(ADDRESS_HALT, 32'd0);
++
++    // Each test is forked, so that Verilator puts it in a C++ function apart from this process. With every test
++    // inlined into one function, the C++ compiler took over half an hour on it.
      case (test_name)
-       "workload": test_workload();
-       "random": test_random();
-@@ -2658,6 +3144,7 @@
-       "extremes": test_extremes();
-       "file": test_file();
-       "counters": test_counters();
-+      "halt": test_halt();
+-      "workload": test_workload();
+-      "random": test_random();
+-      "tables": test_tables();
+-      "race": test_race();
+-      "core_reset": test_core_reset();
+-      "cfg_reset": test_cfg_reset();
+-      "extremes": test_extremes();
+-      "file": test_file();
+-      "counters": test_counters();
++      "workload": fork test_workload(); join
++      "random": fork test_random(); join
++      "tables": fork test_tables(); join
++      "race": fork test_race(); join
++      "core_reset": fork test_core_reset(); join
++      "cfg_reset": fork test_cfg_reset(); join
++      "extremes": fork test_extremes(); join
++      "file": fork test_file(); join
++      "counters": fork test_counters(); join
++      "halt": fork test_halt(); join
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();
