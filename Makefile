@@ -333,13 +333,15 @@ halt-signoff: halt-views
 
 ci: ci-bench ci-halt-bench ci-flow ci-early ci-floorplan
 
+# The function groups of both levels run at a lower priority, so that the
+# flow beside them, the longest step, keeps its cores.
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/smew_prc.bench
+	nice -n 10 signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/smew_prc.bench
 	@echo "ci step $@ passed"
 
 # Release 1.1's function on the patched copies, with coverage and mutants.
 ci-halt-bench: eco-sources
-	signoff run $(HALT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/halt.bench
+	nice -n 10 signoff run $(HALT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/halt.bench
 	@echo "ci step $@ passed"
 
 # The flow through placement, held to its constraints, macros and supplies.
