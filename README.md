@@ -228,17 +228,17 @@ off.
 ## Use
 
 ```
-make ci          # the test command: lock, design, bench, coverage and mutants of both levels, the flow through
-                 # placement and its checks, signoff --early on the placed database, the floorplan check
-make place       # synthesis, floorplan, power grid and placement; a stage reruns only when its inputs' content changes
-make gds         # on through clock trees, routing, the eco and vt stages, and GDS
-make views       # hand-off views: GDS, LEF abstract, netlist, SPEF, SDC per mode and corner, Liberty per corner
-make signoff     # every stage, the views, the sign-off runs and own checks of both levels
-make model       # the Murphi protocol models (outside CI)
-make eco-sources # release 1.1: the patched copies of rtl/, model/ and tb/ under build/eco/src
-make halt-bench  # release 1.1: lock, design, bench, coverage and mutants of level smew_prc_halt
-make halt        # release 1.1: the ECO on the final database, into build/flow/halt
-make halt-views  # release 1.1: the hand-off views of the ECO database, into build/views/halt
+make -j5 ci THREADS=4  # the test command: lock, design, bench, coverage and mutants of both levels, the flow
+                       # through placement and its checks, signoff --early on the placed database, the floorplan check
+make place             # synthesis, floorplan, power grid and placement; a stage reruns only when its inputs' content changes
+make gds               # on through clock trees, routing, the eco and vt stages, and GDS
+make views             # hand-off views: GDS, LEF abstract, netlist, SPEF, SDC per mode and corner, Liberty per corner
+make signoff           # every stage, the views, the sign-off runs and own checks of both levels
+make model             # the Murphi protocol models (outside CI)
+make eco-sources       # release 1.1: the patched copies of rtl/, model/ and tb/ under build/eco/src
+make halt-bench        # release 1.1: lock, design, bench, coverage and mutants of level smew_prc_halt
+make halt              # release 1.1: the ECO on the final database, into build/flow/halt
+make halt-views        # release 1.1: the hand-off views of the ECO database, into build/views/halt
 ```
 
 `build/` holds every result and can be a link to a cache folder. Threads are pinned by `THREADS` (8 by default), so a
