@@ -27,7 +27,7 @@ release 1.0 with its measured figure and the run and commit that made it; r08 fi
 | throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, r06 sign-off run |
 | throughput, one account | 6 cycles per order | 6.000 | bench workload, r06 sign-off run |
 | order to decision | 12 cycles at most | 11 | bench workload, r06 sign-off run |
-| CI (`bash .ci/run`) | pass | 4 of 4 steps in 18 minutes, in a fresh clone | a22daac |
+| CI (`bash .ci/run`) | pass, aimed at 20 minutes | 5 of 5 steps in 21 min 18 s, in a fresh clone | 1015624 |
 | bench, coverage, mutants | pass | 15 of 15 bench items, 100% lines, 100% branches, mutants 93.3% (control 100%) | r06 sign-off run |
 | setup at SS with 5% OCV, 914 ps | slack >= 0 | +10.3 ps (func); shift mode +5.21 ns | r06 sign-off run |
 | hold at SS, TT and FF | slack >= 0 | +2.2 ps at FF, +9.4 ps at TT, +18.4 ps at SS | r06 sign-off run |
@@ -114,11 +114,37 @@ Open, listed here and not in `signoff/pending`, which is empty:
 - release 1.1: a routed ECO database, its sign-off at `smew_prc_halt` ([frozen] table in place, its exception list
   for removed gates still to be written from the patch of the release database), and review row H5 (scan shift on
   the ECO database);
-- CI runs the function groups of both levels. In a fresh clone at 4b330e8 with an empty HOME (`.ci/run`, this
-  machine, nothing else running), level `smew_prc` passed lock, design, bench, coverage and mutants in 11 minutes,
-  and level `smew_prc_halt` passed lock, design, bench (16 of 16, 31 minutes), coverage and mutants: `.ci/run` gave
-  "2 passed, 0 failed" in 45 minutes, above the 20 aimed at. Which bench run of the patched copies
-  takes the time is not yet looked at.
+- CI takes 21 minutes in a fresh clone, above the 20 aimed at, because the flow to placement alone takes 19 minutes
+  on 4 threads (section CI).
+
+## CI
+
+`.ci/run` installs what it needs, sets an empty HOME and runs the five steps of `make ci` side by side, with the flow
+on 4 threads and the function groups at a lower priority. It prints a PASS or FAIL line for each step with the time
+at which the step passed, and "N passed, M failed". Any failing step fails CI. A fresh clone of 1015624, with an
+empty HOME and an empty `build/`, gave "5 passed, 0 failed" in 21 min 18 s on this 15-core machine, which other
+builds shared at the time. Lock was not applicable in that clone, as the command reported.
+
+| step | what it runs | passed after |
+| --- | --- | --- |
+| ci-halt-bench | lock, design, bench, coverage and mutants of level `smew_prc_halt` | 5 min 18 s |
+| ci-bench | lock, design, bench, coverage and mutants of level `smew_prc` | 14 min 23 s |
+| ci-floorplan | floorplan and scan check of the placed database | 19 min 6 s |
+| ci-early | `signoff run --early` on the placed database | 20 min 56 s |
+| ci-flow | synthesis (2 min 3 s), floorplan (5 s), power grid (1 min 43 s), placement (15 min 10 s) and the flow checks (2 min 16 s) | 21 min 18 s |
+
+At 4b330e8 the function groups of `smew_prc_halt` took 31 minutes, although its twelve runs take 8 s together.
+Verilator inlines every task of the bench into the process that calls it, so the main process, with all the tests,
+was one C++ function of 276,819 lines, and g++ took 32 minutes over it at -O1 in each of the bench, coverage and
+mutants builds. The patched bench now forks each test from the main process, which gives each test a function of
+its own. The largest is the halt test's, with 50,224 lines, the bench compiles in 95 s, and the groups give the same
+results as before: 16 of 16 bench items, 100% of lines and branches, mutants 28 of 30 with the same two survivors
+and control 20 of 20. Each of the twelve runs prints the same lines as before, from three different random starts.
+The frozen bench of level `smew_prc` keeps its single function of 221,483 lines, which takes about 10 minutes to
+compile.
+
+The flow is now the longest step. Placement alone takes 15 minutes on 4 threads, so CI stays a minute above the 20
+minutes aimed at.
 
 ## Hand-off
 
