@@ -328,22 +328,19 @@ halt-signoff: halt-views
 
 # CI
 # Each step ends with a line that .ci/run counts.
-# CI runs the function groups of both levels and stays near 20 minutes. The
-# flow through placement, with its early sign-off and floor-plan check, is
-# make flow-check, run by hand before a layout run.
-.PHONY: ci flow-check ci-bench ci-halt-bench ci-flow ci-early ci-floorplan
+.PHONY: ci ci-bench ci-halt-bench ci-flow ci-early ci-floorplan
 
-ci: ci-bench ci-halt-bench
+ci: ci-bench ci-halt-bench ci-flow ci-early ci-floorplan
 
-flow-check: ci-flow ci-early ci-floorplan
-
+# The function groups of both levels run at a lower priority, so that the
+# flow beside them, the longest step, keeps its cores.
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/smew_prc.bench
+	nice -n 10 signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/smew_prc.bench
 	@echo "ci step $@ passed"
 
 # Release 1.1's function on the patched copies, with coverage and mutants.
 ci-halt-bench: eco-sources
-	signoff run $(HALT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/halt.bench
+	nice -n 10 signoff run $(HALT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/halt.bench
 	@echo "ci step $@ passed"
 
 # The flow through placement, held to its constraints, macros and supplies.
