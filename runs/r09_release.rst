@@ -110,3 +110,20 @@ byte for byte:
      - 629
      - 706
      - 2d301ff43d63 in both
+   * - detailed route
+     - 5,608
+     - 5,217
+     - b74b26a3a77d in both
+
+The eco stage (clock trim 265 buffers, 2,373 cells changed, 13,262 nets changed by the repair with their row
+neighbours) removed every signal wire and routed the whole block again in a session of its own: 0 violations after
+the 5th optimization iteration. ``make signoff`` then gave, for level ``smew_prc``::
+
+   SIGNOFF PASS smew_prc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   figures: setup_slack_ns=0.016036 hold_slack_ns=0.004825 power_mw=61.19 cell_area_um2=11000 wire_length_um=5.7579e+05
+
+Every own check passed: SLVT share 9.90%, clock report, scan shift (16 chains, 9,746 flops), four-state reset,
+floorplan, forwarding nets (worst 32.40 um routed, lane 0). Hold is +4.8 ps, below the project's own target of 6 ps,
+so item 4 of release 1.0.1 stays open. The ECO part of ``make signoff`` stopped in ``flow/halt_final.tcl`` (not yet
+read). ``signoff run --release`` and the model comparison were not run on this build. The whole ``make signoff`` took
+23,092 s with 29.8 GB at its peak.

@@ -13,7 +13,7 @@ lanes, an eight-entry in-flight account file and ten SRAM macros, built for a 91
 
 Release 1.0 (commit 9c15335) is **signed off**: in run r06, built from an empty `build/` in a clean checkout and
 brought to 9c15335, `make signoff` ends in SIGNOFF PASS, every own check passes, and `signoff run --release` on the same
-build passes too. `signoff/pending` is empty. Release 1.0.1 is **not cut**: its release build (r08, dd330ab, from an
+build passes too. `signoff/pending` is empty. Release 1.0.1 build r09 (3b2d97d, empty `build/`) gave SIGNOFF PASS at `smew_prc` with every own check passing (setup +16.0 ps, hold +4.8 ps, below the 6 ps target; `runs/r09_release.rst`), but `--release` and the model comparison were not run on it, so 1.0.1 is **not cut**. Earlier: its release build (r08, dd330ab, from an
 empty `build/`) reached a routed block with every forwarding net at or under 45 um, but its eco stage left 12,967
 router violations and saved the database, so the sign-off run was stopped (What is closed and what is open). Release
 1.1 (the trading halt) has its function signed off at level `smew_prc_halt` for the function groups, and its ECO flow
