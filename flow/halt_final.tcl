@@ -31,22 +31,27 @@ report_slack $reports/after.txt
 
 # The worst paths through the cells that the ECO added, setup and hold. The
 # added cells are those that changed.txt of the ECO stage lists.
-set pins {}
+set added {}
 set channel [open $flow_dir/reports/eco/changed.txt]
 foreach line [split [read $channel] \n] {
   if {[regexp {^added (\S+) } $line -> name]} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+    if {[$block findInst $name] eq "NULL"} {
       error "halt final: added cell $name is not in the database"
     }
-    foreach term [$inst getITerms] {
-      if {[$term isOutputSignal]} {
-        lappend pins [sta::db_pin_to_sta $term]
-      }
-    }
+    dict set added $name 1
   }
 }
 close $channel
+# The timing pins are found through the timing graph's cells, since names
+# with brackets would need escaping in a pin pattern.
+set pins {}
+foreach cell [get_cells *] {
+  if {[dict exists $added [get_full_name $cell]]} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      lappend pins $pin
+    }
+  }
+}
 if {[llength $pins] == 0} {
   error "halt final: no added cells in changed.txt"
 }

@@ -63,6 +63,74 @@ foreach flop [lsort -unique $slow_flops] {
   incr hold_swaps
 }
 puts "vt: $hold_swaps launching flops to RVT for hold"
+
+# HOLD MARGIN BY THRESHOLD
+# The eco stage buffers hold to 14 ps on the routed estimate, and its routing
+# takes up to about 9 ps from a few paths (r09: u_cfg_core.register_row[91]
+# into the credit macro's write data, 4.8 ps at FF). Hold of 6 ps stays for
+# the level above. Every path under 8 ps at any corner gets one cell of its
+# data path one flavour slower (SLVT to RVT, RVT to LVT) in each round: the
+# cell whose output has the most setup slack at SS, if that is above 40 ps.
+# Same footprint and pins, so no wire changes.
+set hold_target 8.0
+set hold_setup_floor 40.0
+set slower {_ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_R _ASAP7_75t_L}
+set hold_file [open $reports/hold_swaps.txt w]
+puts $hold_file "round cell from to hold_slack_ps setup_slack_ps endpoint"
+set margin_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  # The paths are read out before any other timing query, which frees them.
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$slack >= $hold_target} {
+      break
+    }
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend short [list $slack [get_full_name [get_property $path endpoint]] $pins]
+  }
+  set chosen {}
+  foreach entry $short {
+    lassign $entry slack endpoint pins
+    set best ""
+    set best_setup $hold_setup_floor
+    foreach pin $pins {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {_ASAP7_75t_(SL|R)$} $master]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup > $best_setup} {
+        set best $inst
+        set best_setup $setup
+      }
+    }
+    if {$best ne "" && [lsearch -exact $chosen $best] < 0} {
+      lappend chosen $best
+      set from [[$best getMaster] getName]
+      set to [string map $slower $from]
+      puts $hold_file [format "%d %s %s %s %.2f %.2f %s" $round [$best getName] $from $to \
+        $slack $best_setup $endpoint]
+    }
+  }
+  if {$chosen eq {}} {
+    break
+  }
+  foreach inst $chosen {
+    set to [string map $slower [[$inst getMaster] getName]]
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr margin_swaps
+  }
+}
+close $hold_file
+puts "vt: $margin_swaps cells one flavour slower for hold margin, [expr {$round - 1}] rounds"
 global_route -end_incremental
 report_slack $reports/after.txt
 
