@@ -230,6 +230,35 @@ read there shows that the block and the port are alive. The handshake and the ac
 port of the same document.
 
 
+Release 1.1: the trading halt
+=============================
+
+Release 1.1 changes the block's function and nothing at its boundary: pins, pin order, outline, clock tree and
+placement are those of release 1.0.1, which the sign-off level ``smew_prc_halt`` holds in its frozen table, so the
+abstract, the floorplan of the level above and the port budgets stay as they are. The interface specification, sections
+Register map, Decision and Where requests meet, gives the behaviour. For the level above it changes four things:
+
+- Halt word 0x0008, read and write, bit 0 ``halt``. While it is 1, an order with a positive quantity that would be
+  accepted with reason 0 is rejected with reason 3. A zero or negative quantity is checked exactly as in release 1.0,
+  so a position can still be closed, and an order over its limit still gets reason 2. The control word 0x0007 keeps
+  its release 1.0 meaning and never changes halt.
+- A core reset sets halt to 1. Every order transferred after a core reset is decided as halted until software writes
+  0 to 0x0008, which the block takes in cycle 37 after the reset at the earliest. The boot sequence of the level above
+  therefore ends with that write, after the tables have been loaded and checked. A cfg reset alone leaves halt as it
+  is.
+- Reason 3 (rejected while halted) is new in the decision's reason field. A halted order has accept 0, the margin as
+  computed and the account unchanged, and it counts in the rejected counter (0x0004).
+- The ID word at 0x0000 reads 0x5052_4302 (release 1.0: 0x5052_4301), so software can tell the two apart.
+
+A halt write acts like every register access: each order takes halt in its cycle T + 3, so orders transferred up to
+the request edge are decided with the old value and orders transferred after the ack cycle begins with the new one.
+Rates and latency are those of release 1.0.
+
+The hand-off views of release 1.1 are made as those of release 1.0.1, from the ECO's database, by ``make halt-views``
+into ``build/views/halt``. Release 1.1 has not been cut: its figures (timing, power, clock tree) will come from its
+release run and are not given here.
+
+
 Scan
 ====
 

@@ -53,6 +53,15 @@ foreach net [$block getNets] {
 # Filler cells leave room for the new ones, and come back at the end.
 remove_fillers
 
+# The global router's incremental mode opens before the patch, so that the
+# nets that the patch creates or reconnects are routed when it ends and get
+# route guides. Opened after the patch (r09's ECO), it never saw the 78 new
+# nets: they had no guides, the detailed router left them without wires and
+# reported no violation, and the sign-off's LVS found them open.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
 step "patch"
 # PATCH
 # The calls that the patch file makes. Cells and nets are found by name, as
@@ -398,9 +407,6 @@ step "repair"
 # Start cells that keep their master stay locked while new and resized
 # cells are legalized; the report counts the start cells that were resized or
 # moved.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 8
@@ -488,6 +494,16 @@ foreach net $crossing {
 puts "eco: [llength $crossing] more nets cross a new cell on M1 to M3 and are routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_route.rpt
 puts "eco: [keep_other_wires $changed_nets] nets keep their route guides"
+# A changed net with two or more pins and no guide would stay unrouted.
+set unguided {}
+foreach net [dict values $changed_nets] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] changed nets have no route guide: [lrange $unguided 0 9]"
+}
 
 set file [open $reports/changed.txt w]
 foreach inst $added {

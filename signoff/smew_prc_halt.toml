@@ -97,8 +97,7 @@ macro_mw.fakeram7_64x256 = 2.2
 # FROZEN
 # The ECO keeps the signed-off database's pins, pin order, outline, clock tree
 # and placement. Exceptions: the seven new registers are new sinks of the
-# clock tree; the filler cells are taken out for the new cells and placed
-# again, under new names; the 62 gates that the patch leaves without loads
+# clock tree; the 62 gates that the patch leaves without loads
 # are removed. They are listed by name below as flow/eco_patch.py reported
 # them in build/flow/halt/patch.txt of the r09 build; a patch that removed
 # other gates would fail the frozen check on each of them.
@@ -106,7 +105,7 @@ macro_mw.fakeram7_64x256 = 2.2
 [frozen]
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_cfg_core.halt*", "u_issue.stage_halted*", "u_issue.decide_halted*", "FILLER*",
+except = ["u_cfg_core.halt*", "u_issue.stage_halted*", "u_issue.decide_halted*",
          "place11996", "place11997", "u_cfg_core._19681_", "u_cfg_core._19682_", "u_cfg_core._19684_",
          "u_cfg_core._19685_", "u_cfg_core._19686_", "u_cfg_core._19687_", "u_cfg_core._19688_",
          "u_cfg_core._19689_", "u_cfg_core._19730_", "u_cfg_core._19733_", "u_cfg_core._19736_",
@@ -121,7 +120,7 @@ except = ["u_cfg_core.halt*", "u_issue.stage_halted*", "u_issue.decide_halted*",
          "u_reduce._572_", "u_reduce._582_", "u_reduce._584_", "u_reduce._585_", "u_reduce._586_", "u_reduce._587_",
          "u_reduce._588_", "u_reduce._589_", "u_reduce._590_", "u_reduce._591_", "u_reduce._592_", "u_reduce._593_",
          "u_reduce._597_", "u_reduce._598_"]
-reason = "new registers of the halt are new clock sinks; filler cells make room for the new cells and are placed again; gates that the patch leaves dead are removed"
+reason = "new registers of the halt are new clock sinks; gates that the patch leaves dead are removed"
 
 # ECO TARGETS
 # Set from the patch before the layout run: 7 registers and 72 gates new,
