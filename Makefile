@@ -285,7 +285,14 @@ $(HALT_STAMPS)/eco.sha: $(HALT_DIR)/patch.tcl FORCE
 $(HALT_DIR)/routed.odb: $(HALT_STAMPS)/eco.sha flow/eco_route.tcl flow/eco_rounds.sh
 	$(call run_logged,halt_eco,env STAGE=eco FLOW_DIR=$(HALT_DIR) START=$(FLOW_DIR)/final PATCH=$(HALT_DIR)/patch.tcl flow/eco_rounds.sh flow/halt_eco.tcl routed halt_eco)
 
-$(HALT_DIR)/final.odb: $(HALT_DIR)/routed.odb flow/halt_final.tcl
+# Threshold swaps on the routed ECO database, as the vt stage makes them on
+# the release's: setup on extracted parasitics, then the hold margin. The ECO's
+# own repair times its new nets before they have wires.
+$(HALT_DIR)/vt.odb: $(HALT_DIR)/routed.odb flow/vt.tcl flow/vt_apply.tcl flow/clock_balance.tcl
+	$(call run_logged,halt_vt,env STAGE=vt FLOW_DIR=$(HALT_DIR) VT_FROM=routed openroad -threads $(THREADS) -no_init -no_splash -exit flow/vt.tcl)
+	$(call run_logged,halt_vt_apply,env STAGE=vt FLOW_DIR=$(HALT_DIR) VT_FROM=routed openroad -threads $(THREADS) -no_init -no_splash -exit flow/vt_apply.tcl)
+
+$(HALT_DIR)/final.odb: $(HALT_DIR)/vt.odb flow/halt_final.tcl
 	$(call run_logged,halt_final,env STAGE=final FLOW_DIR=$(HALT_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit flow/halt_final.tcl)
 
 $(HALT_DIR)/final.gds: $(HALT_DIR)/final.odb

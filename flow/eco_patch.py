@@ -27,8 +27,11 @@ summary. Usage: eco_patch.py DATABASE.v NEW.v LIBERTY_DIR OUT.tcl SUMMARY.txt
 import glob
 import gzip
 import hashlib
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 WORDS = 4096
 MASK = (1 << WORDS) - 1
@@ -277,9 +280,15 @@ class Simulation:
                     self.driver[net] = (name, pin)
                 elif direction == "input":
                     self.loads.setdefault(net, []).append((name, pin))
+        self.leaf_key = {"1'b0": ("const", False), "1'b1": ("const", True)}   # leaf net -> (shared name, inverted)
         for name in netlist.inputs:
             net = netlist.port_net[name]
-            self.value[net] = 0 if name in HELD and HELD[name] == 0 else random_word("port:" + name)
+            if name in HELD and HELD[name] == 0:
+                self.value[net] = 0
+                self.leaf_key[net] = ("const", False)
+            else:
+                self.value[net] = random_word("port:" + name)
+                self.leaf_key[net] = ("port:" + name, False)
         # Leaves: registers, latches, macros, clock gates, ties.
         pending = {}
         for name, (master, pins) in netlist.cells.items():
@@ -288,25 +297,31 @@ class Simulation:
                 for pin, net in pins.items():
                     if self.driver.get(net) == (name, pin):
                         self.value[net] = random_word(f"macro:{name}/{pin}")
+                        self.leaf_key[net] = (f"macro:{name}/{pin}", False)
                 continue
             if is_flop(master):
                 state = random_word("register:" + name)
                 for pin, net in pins.items():
                     if pin == "QN":
                         self.value[net] = MASK ^ state
+                        self.leaf_key[net] = ("register:" + name, True)
                     elif pin == "Q":
                         self.value[net] = state
+                        self.leaf_key[net] = ("register:" + name, False)
                 continue
             if is_latch(master) or is_gate(master):
                 for pin, net in pins.items():
                     if self.driver.get(net) == (name, pin):
                         self.value[net] = random_word(f"leaf:{name}/{pin}")
+                        self.leaf_key[net] = (f"leaf:{name}/{pin}", False)
                 continue
             if master.startswith("TIEHI"):
                 self.value[pins["H"]] = MASK
+                self.leaf_key[pins["H"]] = ("const", True)
                 continue
             if master.startswith("TIELO"):
                 self.value[pins["L"]] = 0
+                self.leaf_key[pins["L"]] = ("const", False)
                 continue
             outputs = [(pin, library[pin][1]) for pin in pins if library.get(pin, (None,))[0] == "output"]
             if not outputs:
@@ -414,6 +429,105 @@ def informative(word):
     return min(ones, WORDS - ones) >= MIN_MINORITY
 
 
+# FORMAL CHECK OF SIGNATURE MATCHES
+# Equal signatures only suggest equal functions: in r09 two database nets
+# matched read-multiplexer nets of the new netlist on all 4,096 patterns and
+# differed when the register address was 0x0002 or 0x0008, so the patched
+# read data differed from the new netlist there. Each match is therefore
+# proved by ABC (`sat` on a miter of the two cones, over the leaves that both
+# netlists share by name); a match that is not proved is dropped and its gate
+# copied, and the patch is made again.
+ABC = "yosys-abc"
+
+
+def truth_rows(function, pins):
+    """Rows (bit i = pin i) on which a gate's output is 1."""
+    rows = 1 << len(pins)
+    mask = (1 << rows) - 1
+    values = {}
+    for i, pin in enumerate(pins):
+        values[pin] = sum(1 << r for r in range(rows) if (r >> i) & 1)
+    out = function(values, mask) & mask
+    return [r for r in range(rows) if (out >> r) & 1]
+
+
+class Miter:
+    """Two cones, one from each netlist, as BLIF over shared leaves."""
+
+    def __init__(self):
+        self.inputs = {}
+        self.lines = []
+        self.count = 0
+
+    def fresh(self):
+        self.count += 1
+        return f"g{self.count}"
+
+    def leaf(self, key, inverted):
+        if key == "const":
+            name = self.fresh()
+            self.lines.append(f".names {name}" + ("\n1" if inverted else ""))
+            return name
+        if key not in self.inputs:
+            self.inputs[key] = f"i{len(self.inputs)}"
+        if not inverted:
+            return self.inputs[key]
+        name = self.fresh()
+        self.lines.append(f".names {self.inputs[key]} {name}\n0 1")
+        return name
+
+    def cone(self, sim, root):
+        signal = {}
+        stack = [(root, False)]
+        while stack:
+            net, expanded = stack.pop()
+            if net in signal:
+                continue
+            if net in sim.leaf_key:
+                signal[net] = self.leaf(*sim.leaf_key[net])
+                continue
+            if net not in sim.gates:
+                raise SystemExit(f"eco_patch: {net} is neither a leaf nor a gate output")
+            _, function, inputs = sim.gates[net]
+            if not expanded:
+                stack.append((net, True))
+                stack.extend((n, False) for n in inputs.values() if n not in signal)
+                continue
+            pins = sorted(inputs)
+            name = self.fresh()
+            rows = truth_rows(function, pins)
+            self.lines.append(".names " + " ".join([signal[inputs[p]] for p in pins] + [name]))
+            for r in rows:
+                self.lines.append("".join("1" if (r >> i) & 1 else "0" for i in range(len(pins))) + " 1")
+            signal[net] = name
+        return signal[root]
+
+    def proved_equal(self, path, new_root, old_root):
+        self.lines.append(f".names {new_root} {old_root} m\n10 1\n01 1")
+        with open(path, "w") as handle:
+            handle.write(".model miter\n.inputs " + " ".join(self.inputs.values()) + "\n.outputs m\n")
+            handle.write("\n".join(self.lines) + "\n.end\n")
+        result = subprocess.run([ABC, "-c", f"read_blif {path}; strash; sat"],
+                                capture_output=True, text=True, timeout=600)
+        if "UNSATISFIABLE" in result.stdout:
+            return True
+        if "SATISFIABLE" in result.stdout:
+            return False
+        raise SystemExit(f"eco_patch: ABC gave no verdict on {path}: {result.stdout[-300:]} {result.stderr[-300:]}")
+
+
+def refuted_matches(old, new, matches, folder):
+    """The database nets of the matches that ABC does not prove equal."""
+    refuted = []
+    for index, (new_net, old_net) in enumerate(sorted(matches)):
+        miter = Miter()
+        new_root = miter.cone(new, new_net)
+        old_root = miter.cone(old, old_net)
+        if not miter.proved_equal(f"{folder}/match{index}.blif", new_root, old_root):
+            refuted.append((new_net, old_net))
+    return refuted
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -494,84 +608,102 @@ def main():
         if current is None or (rank, net) < current[0]:
             by_signature[word] = ((rank, net), net)
 
-    lines = ["# Generated by flow/eco_patch.py from", f"#   {database_path}", f"#   {new_path}"]
-    new_cells, new_flops, mapped = [], [], {}
-    counter = [0]
+    def make_patch(banned):
+        """The patch, with no signature match to a banned database net."""
+        matches = []
+        lines = ["# Generated by flow/eco_patch.py from", f"#   {database_path}", f"#   {new_path}"]
+        new_cells, new_flops, mapped = [], [], {}
+        counter = [0]
 
-    def resolve(net):
-        """The database net that carries the new netlist's net, made if needed."""
-        if net in mapped:
-            return mapped[net]
-        if net in ("1'b0", "1'b1"):
-            raise SystemExit(f"eco_patch: a constant reaches a changed pin directly ({net})")
-        driver = new.driver.get(net)
-        word = new.value[net]
-        if driver is not None and is_flop(new.netlist.cells[driver[0]][0]):
+        def resolve(net):
+            """The database net that carries the new netlist's net, made if needed."""
+            if net in mapped:
+                return mapped[net]
+            if net in ("1'b0", "1'b1"):
+                raise SystemExit(f"eco_patch: a constant reaches a changed pin directly ({net})")
+            driver = new.driver.get(net)
+            word = new.value[net]
+            if driver is not None and is_flop(new.netlist.cells[driver[0]][0]):
+                cell, pin = driver
+                if cell in old.netlist.cells:
+                    old_pins = old.netlist.cells[cell][1]
+                    if pin not in old_pins:
+                        raise SystemExit(f"eco_patch: register {cell} has no {pin} in the database")
+                    mapped[net] = ("old", old_pins[pin])
+                    return mapped[net]
+            elif informative(word) and word in by_signature and by_signature[word][1] not in banned:
+                mapped[net] = ("old", by_signature[word][1])
+                matches.append((net, by_signature[word][1]))
+                return mapped[net]
+            elif driver is None:
+                if net in new.netlist.inputs:
+                    mapped[net] = ("old", old.netlist.port_net[net])
+                    return mapped[net]
+                raise SystemExit(f"eco_patch: {net} has no driver in the new netlist")
+            # A new cell: a copy of the new netlist's gate or register.
             cell, pin = driver
-            if cell in old.netlist.cells:
-                old_pins = old.netlist.cells[cell][1]
-                if pin not in old_pins:
-                    raise SystemExit(f"eco_patch: register {cell} has no {pin} in the database")
-                mapped[net] = ("old", old_pins[pin])
+            master, pins = new.netlist.cells[cell]
+            counter[0] += 1
+            instance = "eco_" + re.sub(r"[^\w.\[\]$]", "_", cell)
+            made = f"eco_net_{counter[0]}"
+            mapped[net] = ("new", made)
+            lines.append(f"eco_net {tcl_word(made)}")
+            if is_flop(master):
+                new_flops.append(cell)
+                lines.append(f"eco_flop {tcl_word(cell)} {master}")
+                lines.append(f"eco_connect {tcl_word(cell)} {pin} {tcl_word(made)}")
+                clock = pins["CLK"]
+                clock_leaf = next((c for c, (m, p) in new.netlist.cells.items()
+                                   if is_flop(m) and p.get("CLK") == clock and c in old.netlist.cells), None)
+                if clock_leaf is None:
+                    raise SystemExit(f"eco_patch: no register of the database shares the clock of {cell}")
+                lines.append(f"eco_clock_like {tcl_word(cell)} {tcl_word(clock_leaf)}")
+                source = resolve(pins["D"])
+                lines.append(f"eco_connect {tcl_word(cell)} D {tcl_word(source[1])}")
                 return mapped[net]
-        elif informative(word) and word in by_signature:
-            mapped[net] = ("old", by_signature[word][1])
+            new_cells.append(instance)
+            lines.append(f"eco_cell {tcl_word(instance)} {master}")
+            lines.append(f"eco_connect {tcl_word(instance)} {pin} {tcl_word(made)}")
+            for input_pin, input_net in sorted(pins.items()):
+                if input_pin == pin:
+                    continue
+                if input_net in ("1'b0", "1'b1"):
+                    raise SystemExit(f"eco_patch: {cell}/{input_pin} is tied in the new netlist")
+                source = resolve(input_net)
+                lines.append(f"eco_connect {tcl_word(instance)} {input_pin} {tcl_word(source[1])}")
             return mapped[net]
-        elif driver is None:
-            if net in new.netlist.inputs:
-                mapped[net] = ("old", old.netlist.port_net[net])
-                return mapped[net]
-            raise SystemExit(f"eco_patch: {net} has no driver in the new netlist")
-        # A new cell: a copy of the new netlist's gate or register.
-        cell, pin = driver
-        master, pins = new.netlist.cells[cell]
-        counter[0] += 1
-        instance = "eco_" + re.sub(r"[^\w.\[\]$]", "_", cell)
-        made = f"eco_net_{counter[0]}"
-        mapped[net] = ("new", made)
-        lines.append(f"eco_net {tcl_word(made)}")
-        if is_flop(master):
-            new_flops.append(cell)
-            lines.append(f"eco_flop {tcl_word(cell)} {master}")
-            lines.append(f"eco_connect {tcl_word(cell)} {pin} {tcl_word(made)}")
-            clock = pins["CLK"]
-            clock_leaf = next((c for c, (m, p) in new.netlist.cells.items()
-                               if is_flop(m) and p.get("CLK") == clock and c in old.netlist.cells), None)
-            if clock_leaf is None:
-                raise SystemExit(f"eco_patch: no register of the database shares the clock of {cell}")
-            lines.append(f"eco_clock_like {tcl_word(cell)} {tcl_word(clock_leaf)}")
-            source = resolve(pins["D"])
-            lines.append(f"eco_connect {tcl_word(cell)} D {tcl_word(source[1])}")
-            return mapped[net]
-        new_cells.append(instance)
-        lines.append(f"eco_cell {tcl_word(instance)} {master}")
-        lines.append(f"eco_connect {tcl_word(instance)} {pin} {tcl_word(made)}")
-        for input_pin, input_net in sorted(pins.items()):
-            if input_pin == pin:
-                continue
-            if input_net in ("1'b0", "1'b1"):
-                raise SystemExit(f"eco_patch: {cell}/{input_pin} is tied in the new netlist")
-            source = resolve(input_net)
-            lines.append(f"eco_connect {tcl_word(instance)} {input_pin} {tcl_word(source[1])}")
-        return mapped[net]
 
-    rewired = []
-    moved_loads = []
-    for net in sorted(rectified):
-        # The net's own new value is in the database's signatures now; its
-        # new logic is made from the new netlist's driver.
-        source = resolve(net)
-        for cell, pin in sorted(old.loads.get(net, [])):
-            moved_loads.append((cell, pin, net))
-            lines.append(f"eco_connect {tcl_word(cell)} {pin} {tcl_word(source[1])}")
-    for point in changed:
-        cell, _, pin = point.partition("/")
-        if not pin:
-            raise SystemExit(f"eco_patch: output port {point} changed; the patch does not drive ports")
-        source = resolve(new_points[point])
-        if cell in old.netlist.cells:
-            rewired.append(point)
-            lines.append(f"eco_connect {tcl_word(cell)} {pin} {tcl_word(source[1])}")
+        rewired = []
+        moved_loads = []
+        for net in sorted(rectified):
+            # The net's own new value is in the database's signatures now; its
+            # new logic is made from the new netlist's driver.
+            source = resolve(net)
+            for cell, pin in sorted(old.loads.get(net, [])):
+                moved_loads.append((cell, pin, net))
+                lines.append(f"eco_connect {tcl_word(cell)} {pin} {tcl_word(source[1])}")
+        for point in changed:
+            cell, _, pin = point.partition("/")
+            if not pin:
+                raise SystemExit(f"eco_patch: output port {point} changed; the patch does not drive ports")
+            source = resolve(new_points[point])
+            if cell in old.netlist.cells:
+                rewired.append(point)
+                lines.append(f"eco_connect {tcl_word(cell)} {pin} {tcl_word(source[1])}")
+        return lines, new_cells, new_flops, mapped, matches, rewired, moved_loads
+
+    banned, refuted_all = set(), []
+    with tempfile.TemporaryDirectory() as folder:
+        for attempt in range(1, 9):
+            lines, new_cells, new_flops, mapped, matches, rewired, moved_loads = make_patch(banned)
+            refuted = refuted_matches(old, new, matches, folder)
+            print(f"eco_patch: attempt {attempt}, {len(matches)} signature matches, {len(refuted)} refuted by ABC")
+            if not refuted:
+                break
+            refuted_all.extend(refuted)
+            banned.update(old_net for _, old_net in refuted)
+        else:
+            raise SystemExit("eco_patch: signature matches still refuted after 8 attempts")
 
     # Database gates left without loads, and what then drives nothing.
     loads = {net: set(items) for net, items in old.loads.items()}
@@ -617,6 +749,9 @@ def main():
         handle.write(f"unnamed registers paired by order: {len(paired)}\n")
         for new_name, old_name in sorted(paired.items()):
             handle.write(f"  {new_name} as {old_name}\n")
+        handle.write(f"signature matches proved by ABC: {len(matches)}; refuted and copied instead: {len(refuted_all)}\n")
+        for new_net, old_net in refuted_all:
+            handle.write(f"  {new_net} is not {old_net}\n")
         handle.write(f"named nets rectified: {len(rectified)}\n")
         for net in sorted(rectified):
             handle.write(f"  {net}, {len(old.loads.get(net, []))} loads moved\n")

@@ -1,9 +1,11 @@
-# Release 1.1: fill and views of the ECO's routed database (routed.odb, from
-# flow/eco_route.tcl), and the timing of the new cells.
+# Release 1.1: fill and views of the ECO's routed database after its
+# threshold swaps (vt.odb: flow/eco_route.tcl writes routed.odb, and
+# flow/vt.tcl and flow/vt_apply.tcl with VT_FROM=routed swap on it as on the
+# release's eco database), and the timing of the new cells.
 
 source $::env(FLOW_SOURCE)/setup.tcl
 set ::clock_tree_built 1
-open_stage routed
+open_stage vt
 set block [ord::get_db_block]
 
 # FILL

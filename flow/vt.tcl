@@ -1,8 +1,11 @@
 source $::env(FLOW_SOURCE)/setup.tcl
 source $flow_source/clock_balance.tcl
 
+# The routed database to start from: the eco stage's, or the halt ECO's
+# routed.odb (VT_FROM=routed, with FLOW_DIR=build/flow/halt).
 set ::clock_tree_built 1
-open_stage eco
+set vt_from [expr {[info exists ::env(VT_FROM)] ? $::env(VT_FROM) : "eco"}]
+open_stage $vt_from
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -12,9 +15,9 @@ set block [ord::get_db_block]
 # it touches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/eco.spef
-read_spef -corner slow $reports/eco.spef
-read_spef -corner fast $reports/eco.spef
+write_spef $reports/$vt_from.spef
+read_spef -corner slow $reports/$vt_from.spef
+read_spef -corner fast $reports/$vt_from.spef
 
 report_slack $reports/before.txt
 

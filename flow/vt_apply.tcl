@@ -1,8 +1,10 @@
 source $::env(FLOW_SOURCE)/setup.tcl
 
-# The swaps chosen by the vt session are made on the routed eco database, in
-# a session without timing or routing, so that every wire stays.
-read_db $flow_dir/eco.odb
+# The swaps chosen by the vt session are made on the routed database that it
+# started from (VT_FROM, the eco stage's by default), in a session without
+# timing or routing, so that every wire stays.
+set vt_from [expr {[info exists ::env(VT_FROM)] ? $::env(VT_FROM) : "eco"}]
+read_db $flow_dir/$vt_from.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 

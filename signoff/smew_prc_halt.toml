@@ -97,17 +97,16 @@ macro_mw.fakeram7_64x256 = 2.2
 # FROZEN
 # The ECO keeps the signed-off database's pins, pin order, outline, clock tree
 # and placement. Exceptions: the seven new registers are new sinks of the
-# clock tree; the 62 gates that the patch leaves without loads
-# are removed. They are listed by name below as flow/eco_patch.py reported
-# them in build/flow/halt/patch.txt of the r09 build; a patch that removed
+# clock tree; the 58 gates that the patch leaves without loads are removed.
+# They are listed by name as flow/eco_patch.py reported them for r09's final
+# netlist (its patch report, build/flow/halt/patch.txt); a patch that removed
 # other gates would fail the frozen check on each of them.
 
 [frozen]
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_cfg_core.halt*", "u_issue.stage_halted*", "u_issue.decide_halted*",
-         "place11996", "place11997", "u_cfg_core._19681_", "u_cfg_core._19682_", "u_cfg_core._19684_",
-         "u_cfg_core._19685_", "u_cfg_core._19686_", "u_cfg_core._19687_", "u_cfg_core._19688_",
+         "place11996", "place11997", "u_cfg_core._19686_", "u_cfg_core._19687_", "u_cfg_core._19688_",
          "u_cfg_core._19689_", "u_cfg_core._19730_", "u_cfg_core._19733_", "u_cfg_core._19736_",
          "u_cfg_core._19738_", "u_cfg_core._19739_", "u_cfg_core._19740_", "u_cfg_core._19743_",
          "u_cfg_core._19745_", "u_cfg_core._19746_", "u_cfg_core._19747_", "u_cfg_core._19748_",
@@ -123,8 +122,8 @@ except = ["u_cfg_core.halt*", "u_issue.stage_halted*", "u_issue.decide_halted*",
 reason = "new registers of the halt are new clock sinks; gates that the patch leaves dead are removed"
 
 # ECO TARGETS
-# Set from the patch before the layout run: 7 registers and 72 gates new,
-# 62 gates dead, 1 net rectified (the accept decision to the 16 lanes) and
+# Set from the patch before the layout run: 7 registers and 97 gates new,
+# 58 gates dead, 1 net rectified (the accept decision to the 16 lanes) and
 # 12 register inputs rewired. Repair adds buffers for hold on the new
 # registers and their scan paths. Each new cell reroutes about four nets and
 # those of its row neighbours.
