@@ -990,8 +990,14 @@ block's recoded state) are paired by their order within the module.
   lanes' own gates stay.
 - Every register input, clock-gate enable, macro input and output port whose function still differs, or that only
   the new netlist has, is given the new netlist's logic, gate by gate backwards, until a net of the final database
-  with the same function is found. A net whose values hold fewer than 24 ones or zeros in the 4,096 patterns is
-  never matched this way; its gate is copied instead.
+  with the same values on all patterns is found. A net whose values hold fewer than 24 ones or zeros in the 4,096
+  patterns is never matched this way; its gate is copied instead.
+- Equal values only suggest an equal function. Each such match is proved by ABC (``sat`` on a miter of the two
+  cones, over the registers, ports and macro outputs that both netlists share by name); a match that is not proved
+  is dropped, its gate copied, and the patch made again. On r09's final netlist 2 of 92 matches were refuted: two
+  nets of the read multiplexer that differ from the new ones only when the register address is 0x0002 or 0x0008,
+  which left ``read_data[0]`` and ``read_data[1]`` different from the patched synthesis in the sign-off's
+  equivalence check of the first ECO database.
 - Gates of the final database that then drive nothing are removed.
 
 The patch is a list of cells, connections and removals, which ``flow/halt_eco.tcl`` applies to the final database by
@@ -999,7 +1005,12 @@ name. New registers become scan flops, take the leaf clock net and scan-enable n
 same clock root, and join core chains 0 to 14 after the nearest chain member that is neither a chain end nor a
 synchronizer's first stage. Start cells keep their places: they are locked while the new cells are legalized. Timing
 is repaired with a 5 ps setup margin and an 8 ps hold margin. The nets that changed are routed again, with the nets of
-row neighbours of new cells and every net whose route guides on M1 to M3 cross a new cell. The random simulation
+row neighbours of new cells and every net whose route guides on M1 to M3 cross a new cell. The global router's
+incremental mode is opened before the patch, so that every net the patch creates gets route guides; opened after it,
+the router never saw the 78 new nets, the detailed router left them without wires and reported no violation, and the
+sign-off's LVS found them open. The ECO stops if a changed net has no guide. The repair times the new nets before they
+have wires, so the routed ECO database then takes threshold swaps as the vt stage makes them on the release's
+(``flow/vt.tcl`` with ``VT_FROM=routed``): on r09's ECO database three swaps took setup from +0.43 to +11.53 ps. The random simulation
 only finds the patch; the equivalence check of sign-off level ``smew_prc_halt``, against the resynthesised patched
 RTL, decides whether it is right.
 

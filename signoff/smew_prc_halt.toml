@@ -126,7 +126,10 @@ reason = "new registers of the halt are new clock sinks; gates that the patch le
 # 58 gates dead, 1 net rectified (the accept decision to the 16 lanes) and
 # 12 register inputs rewired. Repair adds buffers for hold on the new
 # registers and their scan paths. Each new cell reroutes about four nets and
-# those of its row neighbours.
+# those of its row neighbours, and the nets whose guides cross it. On r09's
+# final database the first patch (89 cells added) unwired 1,670 nets and the
+# sign-off counted 1,525 rerouted; the proved patch adds 115 cells and unwires
+# 1,908 nets there, so the bar is 2,000.
 
 [[goal]]
 figure = "cells_added"
@@ -146,7 +149,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 2000
 
 # FAULTS
 # As at level smew_prc, planted in the ECO's database and netlists. Each own
