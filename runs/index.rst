@@ -179,3 +179,24 @@ clocks. Area counts standard cells, taps and macros.
      - 3,555 after the 1st iteration, then DRT-1231
      - not read
      - r08_release_attempt.rst
+   * - r09
+     - ec6d382 (flow 3b2d97d)
+     - sign-off, release build from an empty build/; eco stage routes the whole block again
+     - +16.0 (sign-off)
+     - 0
+     - +4.8 at FF (sign-off), below the 6 ps target
+     - 0
+     - 0 router violations; DRC and LVS passed in the sign-off run
+     - 23,239 (final design report, with fill)
+     - r09_release.rst
+   * - r11
+     - ec6d382 (flow 7c53bf9 to f2b378f, trial on r09's final database)
+     - release 1.1 ECO: first patch routed, sign-off run failed (78 new nets open, two wrong taps); proved patch
+       through the ECO session only
+     - +0.43 (first patch, flow report)
+     - 0
+     - +6.96 (first patch, flow report)
+     - 0
+     - 78 nets open (first patch)
+     - 23,243 (final design report, with fill)
+     - r11_halt_trial.rst
