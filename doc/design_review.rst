@@ -244,5 +244,7 @@ patched copies (sign-off level ``smew_prc_halt``).
      - Stitching the new flops into the nearest chain can put a core_clk flop into chain 15, on cfg_clk, where shift
        hold is not timed across the clocks.
      - New core_clk flops join chains 0 to 14 only, and never follow a synchronizer's first stage.
-     - scan shift check on the ECO database, with the chain lengths in its run record. Not run yet, because the ECO
-       database is not built yet.
+     - scan shift check on the ECO database, with the chain lengths in its run record. Run r11 (a trial ECO on the
+       final database of r09, first patch): the six new issue flops joined chain 2 (649 flops) and ``halt`` chain 7
+       (645), chain 15 kept its 93 cfg_clk flops, and all 16 chains shifted. Not yet run on the release 1.1
+       database.

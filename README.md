@@ -199,12 +199,14 @@ applies the patches in eco/ to copies under `build/eco/src`, and sign-off level 
 (`signoff/smew_prc_halt.toml`, `eco/design.json`) judges the copies with the locked limits.
 
 The ECO flow: `make halt-synth` synthesises the patched RTL with the flow's script; `flow/eco_patch.py` finds the
-patch by simulating that netlist and the final netlist of release 1.0.1 on 4,096 random patterns; `flow/halt_eco.tcl`
-applies it to the final database, places the new cells with every start cell locked, stitches the new registers
-into core chains 0 to 14, repairs timing and unwires the changed nets; `flow/eco_route.tcl` routes them and
-`flow/halt_final.tcl` fills and writes the views (`make halt`, `halt-views`, `halt-checks`, `halt-signoff`; `make
-signoff` runs both levels). Level `smew_prc_halt` holds a [frozen] table against the release 1.0.1 database and the
-ECO's own targets as goals.
+patch by simulating that netlist and the final netlist of release 1.0.1 on 4,096 random patterns, and proves each
+net it reuses from the final netlist with ABC, copying the gate of any match that is not proved; `flow/halt_eco.tcl`
+opens the global router's incremental mode, applies the patch to the final database, places the new cells with every
+start cell locked, stitches the new registers into core chains 0 to 14, repairs timing and unwires the changed nets;
+`flow/eco_route.tcl` routes them; `flow/vt.tcl` with `VT_FROM=routed` makes threshold swaps on the routed ECO database
+as on the release's; and `flow/halt_final.tcl` fills and writes the views (`make halt`, `halt-views`, `halt-checks`,
+`halt-signoff`; `make signoff` runs both levels). Level `smew_prc_halt` holds a [frozen] table against the release
+1.0.1 database, with the removed gates named, and the ECO's own targets as goals.
 
 | item | result | run |
 | --- | --- | --- |
@@ -212,11 +214,11 @@ ECO's own targets as goals.
 | coverage of the patched RTL | 100% lines, 100% branches | same run |
 | mutants on the patched RTL | 93.3% (28 of 30), control 100% (20 of 20); the two survivors are release 1.0's | same run |
 | throughput and latency | 2.000 cycles per order over both banks (2.000 with every order halted), 6.000 on one account, 11 cycles order to decision | same run, workload and test=halt |
-| patch on the r08 placed database (trial) | 1 net rectified (`commit_accept`), 12 register inputs changed, 7 registers and 72 gates added, 62 gates removed; the patched netlist simulates equal to the patched synthesis at every register input | trial outside make, `flow/eco_patch.py` run again on the patched netlist |
-| patch on the r08 routed database before its eco stage (trial) | same patch; placement legal, new registers in chains 2 and 7, 7,546 nets found crossing new cells with the pre-eco hold buffers counted as new | trial outside make, stopped before detailed route |
+| first patch, routed, on r09's final database (trial) | sign-off run failed: 78 new nets had no route guide and stayed open, two nets reused from the final netlist were wrong (read data of words 0x0002 and 0x0008), a fill exception matched nothing, 1,525 nets rerouted against a bar of 1,500; 21 groups passed, bench 16 of 16 among them; every own check passed, scan chains 2 and 7 took the seven new flops (review row H5) | r11 (`runs/r11_halt_trial.rst`) |
+| proved patch on r09's final database, before routing (trial) | 7 registers and 97 gates added, 58 gates removed, 0 start cells moved or resized; equiv, frozen and rtl pass | r11, at 29f2887 |
 
-Not run yet for release 1.1: the ECO on a routed and signed-off database, gate simulation, equivalence, frozen,
-timing, layout checks and the scan shift check of the ECO database (review row H5).
+Not run yet for release 1.1: the route of the proved patch and everything after it (timing, gate simulation, layout
+checks, faults and a whole sign-off run of the ECO database), on release 1.0.1's database.
 
 ## RTL freeze
 
