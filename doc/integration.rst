@@ -7,11 +7,13 @@ port. Each instance takes orders from the order decoder that abuts it, sends dec
 die, and is loaded and read over its own register port. These notes give the top-level owner what is needed to place,
 connect, clock, reset, test and power it, and how the hand-off views relate to the block's sign-off.
 
-Every figure of a layout comes from run r06 and names it. The exceptions are the comparisons of the timing model with
-flat timing and of the hand-off SDC with the sign-off constraints, which were made once, on the r04 views, and were
-not repeated on r06. The r06 layout is signed off. On the r06 build at 9c15335, ``make signoff`` and ``signoff run
---release`` both gave SIGNOFF PASS, and every own check passed. This is release 1.0. The limits are the
-specification's.
+Every figure of a layout comes from run r06 (release 1.0) and names it, except two. The timing model was compared with
+flat timing on the r10 views, the release 1.0.1 build at 7c53bf9 (section Timing model), and the hand-off SDC was
+compared port by port with the sign-off constraints once, on the r04 views. On the r06 build at 9c15335, ``make
+signoff`` and ``signoff run --release`` both gave SIGNOFF PASS, and every own check passed. Release 1.0.1 (r10)
+signed off with the same RTL and pins; its layout figures (setup +16.0 ps, hold +8.9 ps at FF, core_clk skew 29.1 ps
+at SS, 61.2 mW) are in the README and its run record, and have not yet replaced r06's in these notes. The limits are
+the specification's.
 
 
 Outline and placement
@@ -403,10 +405,9 @@ Its arcs count from the block's clock pins and include the insertion delay. With
 OpenSTA uses them as written. With ideal clocks it takes the model's clock tree path off them, so that an ideal clock
 stands for the edge at the block's registers.
 
-The model was compared with flat timing once, on the r04 views (the run record of the r04 views), and the comparison
-was not repeated on r06. There it agreed with flat timing of the routed block without derates, within 0.01 ps for
-setup and hold and 1.4 ps for clock to output. It has two limits that the level above must cover, with the r04
-figures below as a guide:
+The model was compared with flat timing on the r10 views (the run record of the r10 views). It agreed with flat timing
+of the routed block without derates within 0.00 ps for setup and hold and 0.67 ps for the latest clock to output, at
+SS and FF. It has two limits that the level above must cover, with the r10 figures below:
 
 - It carries no on-chip variation. ``write_timing_model`` sets the derates aside, so each arc is the nominal value at
   its corner. Under the sign-off's 5% and 10% derates, flat timing is worse than the model by up to the figures
@@ -419,36 +420,31 @@ figures below as a guide:
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - interface (ps, r04)
+   * - interface (ps, r10)
      - OCV on setup, SS / FF
      - OCV on hold, SS / FF
      - OCV on latest output, SS / FF
      - earliest output below model, SS / FF
    * - order in, ``ord_ready``
-     - 38.4 / 22.7
-     - 26.4 / 16.1
-     - 37.3 / 22.7
-     - 78.1 / 56.1
+     - 37.0 / 22.4
+     - 26.3 / 15.8
+     - 36.4 / 20.9
+     - 85.8 / 39.6
    * - decision out, ``dec_ready``
-     - 32.6 / 20.6
-     - 23.2 / 14.1
-     - 30.5 / 17.7
-     - 56.0 / 27.1
+     - 32.6 / 21.2
+     - 25.0 / 15.2
+     - 29.0 / 16.7
+     - 46.8 / 25.6
    * - register port
-     - 16.2 / 9.2
-     - 7.0 / 4.0
-     - 17.8 / 9.7
-     - 136.0 / 70.2
-   * - scan chains 0 to 14
-     - 27.8 / 16.6
-     - 28.7 / 16.9
-     - 33.1 / 19.9
-     - 52.0 / 30.7
-   * - scan chain 15
-     - 6.1 / 3.6
-     - 6.4 / 3.7
-     - 13.3 / 7.6
-     - 24.1 / 10.9
+     - 21.4 / 14.3
+     - 8.2 / 4.6
+     - 18.8 / 10.1
+     - 154.8 / 82.7
+   * - scan chains
+     - 26.7 / 15.3
+     - 26.1 / 15.5
+     - 30.1 / 17.6
+     - 55.9 / 29.5
 
 The last column includes the early derate on the earliest path. A flat timing run at the level above, with this
 netlist and SPEF, has neither limit.
@@ -461,10 +457,10 @@ Earliest clock to output
 the earliest and latest clock to output at 10 fF from flat timing of the same database, without derates and with the
 sign-off's early and late derates. The level above should use the model for setup, hold at the block's inputs and the
 latest clock to output, and the table's column "early OCV" as the earliest clock to output for hold on every block
-output (for example as a minimum output delay budget at the receiving register), or time the block flat. On the r08
-views (a routed block whose eco stage left router violations, so not a release's figures) the table agreed with flat
-timing within 0.1 ps at SS and FF, and the model's single clock to output at ``cfg_ack`` was 139.6 ps (SS) and 74.5 ps
-(FF) later than the earliest path, the largest gap of any output.
+output (for example as a minimum output delay budget at the receiving register), or time the block flat. On the r10
+views (release 1.0.1) the tables agreed with flat timing within 0.1 ps at SS and FF, and the model's single clock to
+output at ``cfg_ack`` was 143.6 ps (SS) and 76.6 ps (FF) later than the earliest path, the largest gap of any
+output.
 
 What rests on estimates
 -----------------------
