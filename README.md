@@ -7,82 +7,91 @@ account's limit. An accepted order commits the new vector. It is one flat ASAP7 
 lanes, an eight-entry in-flight account file and ten SRAM macros, built for a 914 ps `core_clk` (1.09375 GHz) and a
 10 ns register-port clock `cfg_clk`.
 
-![smew_prc after routing, run r06](runs/r06_routed.png)
+![smew_prc routed, run r10 (7c53bf9), release 1.0.1, after the vt stage and before fill](runs/r10_routed.png)
 
-![smew_prc routed, coloured by unit, run r08 (dd330ab) before its eco stage](runs/r08_units.png)
+![smew_prc final placement coloured by unit, run r10 (7c53bf9)](runs/r10_units.png)
 
-Release 1.0 (commit 9c15335) is **signed off**: in run r06, built from an empty `build/` in a clean checkout and
-brought to 9c15335, `make signoff` ends in SIGNOFF PASS, every own check passes, and `signoff run --release` on the same
-build passes too. `signoff/pending` is empty. Release 1.0.1 build r09 (3b2d97d, empty `build/`) gave SIGNOFF PASS at `smew_prc` with every own check passing (setup +16.0 ps, hold +4.8 ps, below the 6 ps target; `runs/r09_release.rst`), but `--release` and the model comparison were not run on it, so 1.0.1 is **not cut**. Earlier: its release build (r08, dd330ab, from an
-empty `build/`) reached a routed block with every forwarding net at or under 45 um, but its eco stage left 12,967
-router violations and saved the database, so the sign-off run was stopped (What is closed and what is open). Release
-1.1 (the trading halt) has its function signed off at level `smew_prc_halt` for the function groups, and its ECO flow
-has been tried on databases of that build, not yet on a routed and signed-off one. The table gives each target of
-release 1.0 with its measured figure and the run and commit that made it; r08 figures are in its run record.
+Release 1.0.1 (commit 7c53bf9) is **signed off at level `smew_prc`**: run r10, one build of that commit in a fresh
+clone with an empty `build/`, ended in `SIGNOFF PASS smew_prc: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels`, and every own check passed; `signoff run signoff/smew_prc.toml --release` on the same build was still
+running when this was written (section Release 1.0.1). Release 1.0 (9c15335, run r06) stays signed off. Release 1.1 (the trading halt)
+is **not cut**: its ECO flow has been corrected on r09's database (run r11) and runs on r10's as run r12. Every figure
+in the table comes from r10 at 7c53bf9 (`runs/r10_release.rst`, `runs/r10_views.rst`) unless its row names another
+run. `signoff/pending` is empty.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| `make signoff` from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 groups pass, 4 not applicable (frozen, antenna, rebuilt, levels); every own check passes | r06, 9c15335 |
-| `signoff run --release` on the same build | SIGNOFF PASS | SIGNOFF PASS: 30 groups pass, 4 not applicable | r06, 9c15335 |
-| throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, r06 sign-off run |
-| throughput, one account | 6 cycles per order | 6.000 | bench workload, r06 sign-off run |
-| order to decision | 12 cycles at most | 11 | bench workload, r06 sign-off run |
+| `make signoff` from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 groups pass, 4 not applicable (frozen, antenna, rebuilt, levels); every own check passes | r10, 7c53bf9 |
+| `signoff run --release` on the same build | SIGNOFF PASS | running, not yet ended | r10, 7c53bf9 |
+| throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, r10 sign-off run |
+| throughput, one account | 6 cycles per order | 6.000 | bench workload, r10 sign-off run |
+| order to decision | 12 cycles at most | 11 | bench workload, r10 sign-off run |
 | CI (`bash .ci/run`) | pass, aimed at 20 minutes | 5 of 5 steps in 21 min 18 s, in a fresh clone | 1015624 |
-| bench, coverage, mutants | pass | 15 of 15 bench items, 100% lines, 100% branches, mutants 93.3% (control 100%) | r06 sign-off run |
-| setup at SS with 5% OCV, 914 ps | slack >= 0 | +10.3 ps (func); shift mode +5.21 ns | r06 sign-off run |
-| hold at SS, TT and FF | slack >= 0 | +2.2 ps at FF, +9.4 ps at TT, +18.4 ps at SS | r06 sign-off run |
-| slew, capacitance | within limits | worst slew 0.266 ns (limit 0.32), worst load 13.55 fF (limit 23.04) | r06 sign-off run |
-| equivalence, RTL match, structure, crossings, size | pass | pass | r06 sign-off run |
-| gate simulation, synthesized and final netlists | pass | pass, 22 items | r06 sign-off run |
-| LVS, routing | pass | pass, 0 router violations | r06 sign-off run |
-| DRC | no marker | 0 judged markers | r06 sign-off run |
-| static IR drop | 3% per rail | 0.78% VDD, 0.91% VSS | r06 sign-off run |
-| power, workload at TT | reported | 60.3 mW, of it macros 39.3 mW and clock 9.7 mW | r06 sign-off run |
-| clock slew at TT | 60 ps | 23.6 ps | r06 sign-off run |
-| port registers at SS (sign-off, from the mean of all registers) | 45.7 ps (5% of the period) | 16.7 ps | r06 sign-off run |
-| core_clk skew at SS, flops and macro clock pins (own script, latest minus earliest, SPEF) | 50 ps (Clock tree section of the specification) | 34.8 ps; 44.5 ps at FF; insertion 369 to 404 ps at SS (mean 383) | `make checks`, r06 |
-| port registers at SS (own script, from the port registers' own mean) | 30 ps | 16.6 ps (`u_issue.risk_address[0]`) | `make checks`, r06 |
-| global-route overflow | none | 0 on every layer | r06 |
-| outline | 1.4:1, 54% starting utilization | 233.280 x 166.320 um core (1.403:1), 54.11% | `make checks`, r06 |
-| SLVT share | 35% of cells at most | 9.99% | `make checks`, r06 |
-| file read port to lane adder | 50 um per net | 41.95 um routed, lane 0 (38.9 placed, 41.2 at global route) | `make checks`, r06 |
-| scan shift, 16 chains | every chain shifts | pass, 9,746 flops | `make checks`, r06 |
-| four-state reset check | no control output unknown | pass: 536 samples of ord_ready, dec_valid and cfg_ack after the resets, none unknown | `make checks`, r06 |
-| placed cells | about 50,000 planned | 84,147 placed, 73,536 synthesized | r06 sign-off run |
+| bench, coverage, mutants | pass | 15 of 15 bench items, 100% lines, 100% branches, mutants 93.3% (control 100%) | r10 sign-off run |
+| setup at SS with 5% OCV, 914 ps | slack >= 0 | +16.0 ps (func, `lane[7].u_lane.product_low[13]`); shift mode +5.22 ns | r10 sign-off run |
+| hold at SS, TT and FF, both modes | slack >= 0; our target 6 ps for the level above | +8.9 ps at FF, +17.0 ps at TT, +26.1 ps at SS | r10 sign-off run |
+| slew, capacitance | within limits | worst slew 0.265 ns (limit 0.32), worst load 12.12 fF (limit 23.04) | r10 sign-off run |
+| equivalence, RTL match, structure, crossings, size | pass | pass | r10 sign-off run |
+| gate simulation, synthesized and final netlists | pass | pass, 22 items | r10 sign-off run |
+| LVS, routing | pass | pass, 0 router violations | r10 sign-off run |
+| DRC | no marker | 0 judged markers | r10 sign-off run |
+| static IR drop | 3% per rail | 0.78% VDD, 0.91% VSS | r10 sign-off run |
+| power, workload at TT | reported | 61.2 mW, of it macros 39.3 mW and clock 10.6 mW | r10 sign-off run |
+| clock slew at TT | 60 ps | 26.7 ps | r10 sign-off run |
+| port registers at SS (sign-off, from the mean of all registers) | 45.7 ps (5% of the period) | 9.0 ps | r10 sign-off run |
+| core_clk skew at SS, flops and macro clock pins (own script, latest minus earliest, SPEF) | 50 ps (Clock tree section of the specification) | 29.1 ps; 45.6 ps at FF; insertion 389 to 418 ps at SS (mean 400) | `make checks`, r10 |
+| port registers at SS (own script, from the port registers' own mean) | 30 ps | 8.1 ps (`u_issue.checked_account[6]`) | `make checks`, r10 |
+| global-route overflow | none | 0 on every layer | r10 |
+| outline | 1.4:1, 54% starting utilization | 233.280 x 166.320 um core (1.403:1), 54.11% | `make checks`, r10 |
+| SLVT share | 35% of cells at most | 9.90% | `make checks`, r10 |
+| file read port to lane adder | 50 um per net; our target 45 um | 32.40 um routed, lane 0 (26.82 placed); every lane in `runs/r10_release.rst` | `make checks`, r10 |
+| scan shift, 16 chains | every chain shifts | pass, 9,746 flops | `make checks`, r10 |
+| four-state reset check | no control output unknown | pass: 536 samples of ord_ready, dec_valid and cfg_ack after the resets, none unknown | `make checks`, r10 |
+| timing model against flat timing | within the script's tolerances | setup and hold within 0.00 ps, latest clock to output within 0.67 ps at SS and FF; early output tables within 0.1 ps | `scripts/model_compare.tcl`, r10 views |
+| placed cells | about 50,000 planned | 86,505 placed, 73,536 synthesized | r10 sign-off run |
 
-Every figure of run r06 comes from one clean clone, built from an empty `build/` by `make signoff` started at 70344e0
-and brought forward while it ran to 8b13310, with only the changed stages run again. The run record
-`runs/r06_closing.rst` gives each step. 9c15335 changed only the sign-off record and one fault entry's text, so the
-last `make signoff` there rebuilt nothing but the views.
+r10 was started as `make signoff THREADS=8` at 15:14 and stopped 27 minutes later in the clock-tree stage by a
+script of ours aimed at the halt part; `make signoff-prc THREADS=8`, the `smew_prc` part of `make signoff`, resumed it
+in the same build, the clock-tree stage ran again from the placed database, and no stage input changed. Its
+databases equal r09's byte for byte through the eco stage. The halt part was not run in r10.
 
 ## What is closed and what is open
 
-The figures in the table above are release 1.0's, from r06. Since then, on main (run records r07 and r08):
+Release 1.0.1, item by item (its run records r09 and r10):
 
-- Builds repeat from synthesis through global route (r07): df43354 sorts the design before ABC's cells are named and
-  333e6e4 moves mirroring to the clock-tree stage; three synthesis runs then gave equal netlists, and placement, clock
-  tree and global route gave equal databases from equal inputs. In r08 the eco stage's first session, run twice on the
-  same routed database (dd330ab and 92eedfc), made the same repair (265 clock-trim buffers, 2,080 hold buffers, 2,373
-  cells). Detailed route has not been run twice from one input.
-- Forwarding nets, r08 (dd330ab): every lane at or under 45 um routed, the longest 32.48 um in lane 0 (26.82 um placed),
-  after the read multiplexer of each file slice is moved halfway between its drivers and loads after global placement.
-  Measured on the detailed-routed database before the eco stage.
-- **Open: the eco stage does not yet keep the routed wires.** In r08 the router, given only the changed nets, stopped
-  on `lane[3].u_lane.slice.g_entry[0].vector[18]$_DFF_P_/SE` (DRT-1231), a pin of a net it was not given, with no new or
-  moved cell within 1 um; in dd330ab the whole-block fallback then ran in the same session, made no progress (12,967
-  violations over 60 iterations) and the stage saved the database anyway. 92eedfc routes in sessions of their own,
-  fails the stage on any violation left, and also routes the nets whose guides cross a moved cell; the same pin stopped
-  the router again, also with `pin_access` run over the whole block first (r08). With that pin's net routed as well,
-  the router went past that point and stopped an hour later on another kept pin (a scan input). `flow/eco_rounds.sh`
-  now gives the changed nets two rounds (the second with the stopping pin's net) and then routes the whole block in a
-  session of its own; that form has not yet run to the end on a routed block.
-- Hold: the eco stage repairs 14 ps clear for the target of at least 6 ps at every corner; no sign-off run has
-  measured it on a clean routed block yet.
-- Hand-off views get a table of the earliest and latest clock to output per output and corner, because the Liberty
-  model carries only the latest; `make model-compare` compares the models with flat timing. Both ran only on a
-  stand-in database, not on a routed block.
-- Release 1.1's ECO flow has landed (section Release 1.1) and has been tried on the r08 build's placed and routed
-  databases up to routing; it has not produced a routed ECO database yet.
+- A build that repeats: **closed**. Two clean builds of different commits with the same stage inputs, r09 (3b2d97d)
+  and r10 (7c53bf9), gave byte-equal databases from synthesis through the eco stage's whole-block route, with the
+  same router violation count after each iteration. r08 and r09 already agreed through detailed route.
+- Forwarding nets with margin: **closed**. Every lane at or under 45 um routed; the longest is 32.40 um in lane 0
+  (26.82 um placed), after the read multiplexer of each file slice is moved halfway between its drivers and loads
+  after global placement.
+- The eco stage keeps the routed wires: **open**. The router, given only the changed nets, stopped on kept pins
+  (DRT-1231) in every attempt of r08, so the eco stage of release 1.0.1 removes every signal wire and routes the whole
+  block again from its guides (98 minutes, 28.5 GB in r10). It repeats exactly (above), so the last routing no longer
+  moves closure from one build to the next, but it is not the incremental route that the item asks for.
+- Hold margin for the level above: **closed**. At least 6 ps at SS, TT and FF in both modes on the final database:
+  +8.9 ps at FF in r10. The eco stage repairs hold to 14 ps before routing, and the vt stage gives every path still
+  under 8 ps one cell one threshold flavour slower (one inverter in r10).
+- Hand-off views: **closed**. The models were compared with flat timing on the r10 views, interface by interface at SS
+  and FF (`runs/r10_views.rst`), and the earliest clock to output of every output is in a table beside each model,
+  which the integration notes tell the level above to use for hold on block outputs.
+- Records and README: **closed**. Releases are named by commit (tag `v1.0.1` where the clone has it), wall time and
+  memory of the release run are given, and the unit picture is committed beside the routed one.
+
+Also open:
+
+- two mutants survive, the risk and credit output registers loading in every cycle. They are equivalent at every port
+  and every stated behaviour, and the specification gives the argument (section Memories). The same two survive at
+  level `smew_prc_halt`;
+- the timing model carries no OCV (the integration notes give what OCV adds per interface);
+- the DRC deck ran on its default draw of windows;
+- the hand-off SDC was last compared port by port with the sign-off constraints on the r04 views;
+- the integration notes still carry r06's layout figures, except the timing model and the release 1.1 changes;
+- release 1.1: the routed ECO database of the proved patch on r10's final database, its sign-off at
+  `smew_prc_halt` (which also needs its first record row, written by a `--record` run), and review row H5 on that
+  database (run r12, section Release 1.1);
+- CI takes 21 minutes in a fresh clone, above the 20 aimed at, because the flow to placement alone takes 15 minutes
+  on 4 threads (section CI).
 
 Closed:
 
@@ -93,29 +102,12 @@ Closed:
   specification's schedule, with coverage and mutants in CI;
 - the flow to GDS from a clean checkout: placement with the channels capped so that each lane stays together, a
   clock tree balanced after synthesis and again on the routed block's parasitics, global and detailed routing, an eco
-  stage on the routed block's extracted parasitics, and a threshold-swap stage that keeps every wire (run r06);
+  stage on the routed block's extracted parasitics, and a threshold-swap stage that keeps every wire;
 - timing at every corner in both modes, slew and load, DRC, LVS, IR drop, power, gate simulation and the clock checks
   of the sign-off command;
 - the own checks for outline and utilization, Vt mix, forwarding-net length, clock skew and port registers, scan shift
   and the four-state reset, each with a fault entry that makes it fail;
 - the hand-off views and the integration notes.
-
-Open, listed here and not in `signoff/pending`, which is empty:
-
-- release 1.0.1: one `make signoff` from an empty `build/` at one commit with an eco stage that routes clean,
-  `signoff run --release` on that build, the renewed record and the run record. r08 at dd330ab failed at the eco stage;
-- the eco stage keeps the routed wires only where the router does not stop on a pin of a kept net (above);
-- two mutants survive, the risk and credit output registers loading in every cycle. They are equivalent at every port
-  and every stated behaviour, and the specification gives the argument (section Memories). The same two survive at
-  level `smew_prc_halt`;
-- in r06, hold at FF has 2.2 ps left, on a bank write enable and the scan paths of lane 15;
-- the timing model carries no OCV, and its comparison with flat timing on routed views is the r04 one;
-- the DRC deck ran on its default draw of windows;
-- release 1.1: a routed ECO database, its sign-off at `smew_prc_halt` ([frozen] table in place, its exception list
-  for removed gates still to be written from the patch of the release database), and review row H5 (scan shift on
-  the ECO database);
-- CI takes 21 minutes in a fresh clone, above the 20 aimed at, because the flow to placement alone takes 19 minutes
-  on 4 threads (section CI).
 
 ## CI
 
@@ -155,9 +147,12 @@ nothing of the sign-off installation. Each corner is written in sessions of its 
 (`doc/integration.rst`) cover outline, pins, clocks, resets, the register port, scan, power and the views, with the
 figures that rest on estimates.
 
-The timing model equals flat timing of the routed block without derates (r04: setup and hold within 0.01 ps, clock to
-output within 1.4 ps, `runs/views_r04.rst`). It carries no OCV, which the sign-off's 5% derates add, and only the latest
-clock to output, so hold at the level above on a block output needs the margins of the integration notes or flat timing.
+The timing model equals flat timing of the routed block without derates (r10: setup and hold within 0.00 ps, latest
+clock to output within 0.67 ps at SS and FF, `runs/r10_views.rst`). It carries no OCV, which the sign-off's 5% derates
+add (up to 37 ps at SS on the order inputs), and only the latest clock to output. `make views` therefore writes beside
+each model a table of every output's earliest and latest clock to output, with and without the derates; the level
+above uses its "early OCV" column for hold on block outputs, or times the block flat. `make model-compare` compares
+the models and tables with flat timing.
 
 ## Release 1.0
 
@@ -183,11 +178,23 @@ layout in every build. The routing stages take up to 31 GB of memory. The whole 
 
 ## Release 1.0.1
 
-Release 1.0.1 keeps the RTL of 1.0 and carries the flow changes listed under What is closed and what is open. It
-is not cut yet. Its release build, r08 (`runs/r08_release_attempt.rst`), cloned dd330ab and ran `make signoff
-THREADS=8` from an empty `build/`: 4 h 16 min to the start of the sign-off run, with 32.3 GB at the peak (the eco
-stage) on a 15-core, 47 GB machine. Detailed route alone took 93 minutes and 30.3 GB; the eco stage took
-118 minutes, most of it a whole-block route in the same session that left 12,967 violations, so no verdict was taken.
+Release 1.0.1 is commit 7c53bf9 (tag `v1.0.1` where the clone has it). It keeps the RTL of 1.0 and changes the flow:
+builds that repeat, forwarding nets with margin, an eco stage that routes the whole block again from its guides, hold
+repaired for at least 6 ps at every corner, and hand-off views with the earliest clock to output. Its release run is
+r10 (`runs/r10_release.rst`), one build of 7c53bf9 in a fresh clone with an empty `build/`:
+
+    SIGNOFF PASS smew_prc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and every own check passed (`make -k checks`). `signoff run signoff/smew_prc.toml --release` on the same build had
+not ended when this was written; its verdict line goes here when it does. The hand-off is what `make views` writes into `build/views`, as for
+release 1.0, with the two early-output tables added.
+
+To rebuild it: `git clone`, `git checkout 7c53bf9`, `make signoff-prc THREADS=8` (the `smew_prc` part of `make
+signoff`, which at this commit also runs the halt ECO), then `signoff run signoff/smew_prc.toml --release`. On this
+15-core, 47 GB machine r10 took 5 h 7 min from an empty `build/` to the sign-off verdict, with a peak of 30.0 GB in
+detailed route; its stages alone take about 4 h 8 min (route 95 min and the eco stage 99 min of it), the sign-off run
+about 48 min and the own checks 8 min. Builds at 8 threads repeat:
+r09 and r10 gave the same databases byte for byte through the eco stage.
 
 ## Release 1.1, trading halt
 
@@ -262,6 +269,8 @@ make place             # synthesis, floorplan, power grid and placement; a stage
 make gds               # on through clock trees, routing, the eco and vt stages, and GDS
 make views             # hand-off views: GDS, LEF abstract, netlist, SPEF, SDC per mode and corner, Liberty per corner
 make signoff           # every stage, the views, the sign-off runs and own checks of both levels
+make signoff-prc       # the smew_prc part of make signoff: every stage, the views, its sign-off run and own checks
+make model-compare     # the Liberty models and early-output tables against flat timing of the final database
 make model             # the Murphi protocol models (outside CI)
 make eco-sources       # release 1.1: the patched copies of rtl/, model/ and tb/ under build/eco/src
 make halt-bench        # release 1.1: lock, design, bench, coverage and mutants of level smew_prc_halt
