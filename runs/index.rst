@@ -200,3 +200,23 @@ clocks. Area counts standard cells, taps and macros.
      - 78 nets open (first patch)
      - 23,243 (final design report, with fill)
      - r11_halt_trial.rst
+   * - r10
+     - ec6d382 (flow 7c53bf9)
+     - sign-off, release 1.0.1 build from an empty build/
+     - +16.0 (sign-off)
+     - 0
+     - +8.9 at FF (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS passed
+     - 23,239 (final design report, with fill)
+     - r10_release.rst, r10_views.rst
+   * - r12
+     - ec6d382 + release 1.1 patch (flow 6150d1b, on r10's final database)
+     - release 1.1 ECO routed, sign-off run of smew_prc_halt: 30 passed, record failed (no row yet)
+     - +11.8 (sign-off)
+     - 0
+     - +8.0 at FF (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS passed
+     - not read
+     - r12_halt_on_r10.rst
