@@ -246,5 +246,6 @@ patched copies (sign-off level ``smew_prc_halt``).
      - New core_clk flops join chains 0 to 14 only, and never follow a synchronizer's first stage.
      - scan shift check on the ECO database, with the chain lengths in its run record. Run r11 (a trial ECO on the
        final database of r09, first patch): the six new issue flops joined chain 2 (649 flops) and ``halt`` chain 7
-       (645), chain 15 kept its 93 cfg_clk flops, and all 16 chains shifted. Not yet run on the release 1.1
-       database.
+       (645), chain 15 kept its 93 cfg_clk flops, and all 16 chains shifted. Run r12 (the ECO on the release
+       1.0.1 database): the new flops joined chains 2 (648), 3 (645) and 8 (644), chain 15 kept its 93 flops, and
+       all 16 chains shifted (9,753 flops). Not yet run on a release 1.1 build.

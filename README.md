@@ -15,7 +15,8 @@ Release 1.0.1 (commit 7c53bf9) is **signed off at level `smew_prc`**: run r10, o
 clone with an empty `build/`, ended in `SIGNOFF PASS smew_prc: 30 passed; not applicable: frozen, antenna, rebuilt,
 levels`, and every own check passed; `signoff run signoff/smew_prc.toml --release` on the same build was still
 running when this was written (section Release 1.0.1). Release 1.0 (9c15335, run r06) stays signed off. Release 1.1 (the trading halt)
-is **not cut**: its ECO flow has been corrected on r09's database (run r11) and runs on r10's as run r12. Every figure
+is **not cut**: its ECO flow was corrected on r09's database (run r11), and on r10's database (run r12) every group of
+level `smew_prc_halt` passed except `record`, for which the level has no row yet. Every figure
 in the table comes from r10 at 7c53bf9 (`runs/r10_release.rst`, `runs/r10_views.rst`) unless its row names another
 run. `signoff/pending` is empty.
 
@@ -87,9 +88,9 @@ Also open:
 - the DRC deck ran on its default draw of windows;
 - the hand-off SDC was last compared port by port with the sign-off constraints on the r04 views;
 - the integration notes still carry r06's layout figures, except the timing model and the release 1.1 changes;
-- release 1.1: the routed ECO database of the proved patch on r10's final database, its sign-off at
-  `smew_prc_halt` (which also needs its first record row, written by a `--record` run), and review row H5 on that
-  database (run r12, section Release 1.1);
+- release 1.1: its release build from an empty `build/` (both levels at one commit), the first record row of
+  `smew_prc_halt`, its `--release` run and the 1.1 model comparison (section Release 1.1). The ECO on release
+  1.0.1's database (r12) passed every group of the level but `record`;
 - CI takes 21 minutes in a fresh clone, above the 20 aimed at, because the flow to placement alone takes 15 minutes
   on 4 threads (section CI).
 
@@ -223,9 +224,11 @@ as on the release's; and `flow/halt_final.tcl` fills and writes the views (`make
 | throughput and latency | 2.000 cycles per order over both banks (2.000 with every order halted), 6.000 on one account, 11 cycles order to decision | same run, workload and test=halt |
 | first patch, routed, on r09's final database (trial) | sign-off run failed: 78 new nets had no route guide and stayed open, two nets reused from the final netlist were wrong (read data of words 0x0002 and 0x0008), a fill exception matched nothing, 1,525 nets rerouted against a bar of 1,500; 21 groups passed, bench 16 of 16 among them; every own check passed, scan chains 2 and 7 took the seven new flops (review row H5) | r11 (`runs/r11_halt_trial.rst`) |
 | proved patch on r09's final database, before routing (trial) | 7 registers and 97 gates added, 58 gates removed, 0 start cells moved or resized; equiv, frozen and rtl pass | r11, at 29f2887 |
+| the ECO on release 1.0.1's final database (development run) | `SIGNOFF FAIL smew_prc_halt (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels`; the level had no record row yet. 114 cells added, 58 removed, 4 resized, 0 moved, 1,772 nets rerouted, 0 router violations; setup +11.8 ps (routed -24.2 ps before four threshold swaps), hold +8.0 ps at FF; gate simulation 24 of 24, equiv, rtl, frozen, LVS and DRC pass; every own check passes; new flops in chains 2, 3 and 8, chain 15 unchanged (review row H5) | r12 (`runs/r12_halt_on_r10.rst`), 6150d1b on r10's final database |
 
-Not run yet for release 1.1: the route of the proved patch and everything after it (timing, gate simulation, layout
-checks, faults and a whole sign-off run of the ECO database), on release 1.0.1's database.
+Not done yet for release 1.1: its release build (one `make signoff` of both levels from an empty `build/` at one
+commit, then `signoff run signoff/smew_prc_halt.toml --release`), the first record of level `smew_prc_halt`, and the
+comparison of its timing model with flat timing (`make halt-model-compare`).
 
 ## RTL freeze
 
