@@ -23,7 +23,7 @@ run. `signoff/pending` is empty.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | `make signoff` from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 groups pass, 4 not applicable (frozen, antenna, rebuilt, levels); every own check passes | r10, 7c53bf9 |
-| `signoff run --release` on the same build | SIGNOFF PASS | running, not yet ended | r10, 7c53bf9 |
+| `signoff run --release` on the same build | SIGNOFF PASS | not yet ended: at 22:30, 25 groups passed and none failed | r10, 7c53bf9 |
 | throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, r10 sign-off run |
 | throughput, one account | 6 cycles per order | 6.000 | bench workload, r10 sign-off run |
 | order to decision | 12 cycles at most | 11 | bench workload, r10 sign-off run |
@@ -186,8 +186,9 @@ r10 (`runs/r10_release.rst`), one build of 7c53bf9 in a fresh clone with an empt
 
     SIGNOFF PASS smew_prc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-and every own check passed (`make -k checks`). `signoff run signoff/smew_prc.toml --release` on the same build had
-not ended when this was written; its verdict line goes here when it does. The hand-off is what `make views` writes into `build/views`, as for
+and every own check passed (`make -k checks`). `signoff run signoff/smew_prc.toml --release -j 4` on the same build had
+not ended when this was written (at 22:30, after 2 h 9 min beside other runs, 25 groups had passed and none had
+failed, with mutants, DRC, routing, goals, faults and record still to run), so release 1.0.1 is not yet tagged. The hand-off is what `make views` writes into `build/views`, as for
 release 1.0, with the two early-output tables added.
 
 To rebuild it: `git clone`, `git checkout 7c53bf9`, `make signoff-prc THREADS=8` (the `smew_prc` part of `make
