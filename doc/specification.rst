@@ -404,7 +404,9 @@ The cfg side has three states:
   ``xreq``.
 - REQ. When ``done_sync`` is high and the core's ``done_parity`` equals its own parity, it captures the read data, raises
   ``cfg_ack`` for one cycle with ``cfg_rdata`` and lowers ``xreq``.
-- WAIT. When ``busy_sync`` reads low, it returns to IDLE.
+- WAIT. It returns to IDLE when ``busy_sync`` reads low and neither the ack flop nor its one-cycle copy is set, so
+  for an ack cycle A the cfg side is in WAIT through cycle A + 2 even when a core reset has cleared ``busy`` early,
+  and the next request edge ends cycle A + 3 at the earliest.
 
 The core side takes a request when ``xreq_sync`` is high, it is idle and its take guard has run out. It latches address,
 data, the write bit and the parity, sets ``busy``, performs the access, then sets ``done`` and holds the read data and

@@ -236,16 +236,16 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
      forget_order_accesses();
    endfunction
  
-@@ -869,6 +1010,8 @@
+@@ -870,6 +1011,8 @@
  
    always @(negedge cfg_clk) begin : cfg_monitor
      cfg_cycle++;
 +    if (cfg_ack === 1'b1)
 +      last_ack_cfg_cycle = cfg_cycle;
      if (monitor_on) begin
-       // A request starts where cfg_req rises, or stays high after the acknowledge cycle.
-       if (cfg_req === 1'b1 && (!previous_cfg_req || previous_cfg_ack))
-@@ -888,6 +1031,14 @@
+       // The request edge is the first cfg_clk edge with cfg_req high while the port is idle: in the cycle in which
+       // cfg_req rises on an idle port, or in cycle A + 3 after an ack cycle A, with the inputs on the port then.
+@@ -892,6 +1035,14 @@
      previous_cfg_req = cfg_req === 1'b1;
    end
  
@@ -260,7 +260,7 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
    // REGISTER PORT
    real cfg_drive_time = -1.0;
    longint access_request_cycle = 0;
-@@ -951,7 +1102,19 @@
+@@ -955,7 +1106,19 @@
    // Write with the model updated at the acknowledge
    task automatic cfg_write_word(input logic [15:0] address, input logic [31:0] data);
      logic [31:0] unused;
@@ -280,7 +280,7 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
      register_write(address, data);
      if (address == ADDRESS_CONTROL && data[0]) begin
        base_low = access_high;
-@@ -1209,6 +1372,7 @@
+@@ -1213,6 +1376,7 @@
        ack_high[k] = 0;
      end
      forget_tables();
@@ -288,7 +288,7 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
      core_rst_n = 1'b0;
      cfg_rst_n = 1'b0;
      repeat (4)
-@@ -1442,7 +1606,7 @@
+@@ -1446,7 +1610,7 @@
          cfg_read_check(account_address(rows[i], w), value);
  
      // Unmapped words read 0 and leave the tables alone
@@ -297,7 +297,7 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
                   16'h8000, 16'h8007, 16'h9000, 16'hA000, 16'hC000, 16'hC021, 16'hFFFF};
      foreach (unmapped[i])
        cfg_write_word(unmapped[i], 32'(next_random()) | 32'd1);
-@@ -1896,6 +2060,8 @@
+@@ -1900,6 +2064,8 @@
      extreme_percent = 0;
  
      for (int iteration = 0; iteration < 4; iteration++) begin
@@ -306,7 +306,7 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
        account_pool = traded;
        focus_account = traded[iteration];
        focus_percent = 50;
-@@ -2171,6 +2337,7 @@
+@@ -2262,6 +2428,7 @@
      // A core reset frees every entry, so B's order takes entry 0
      core_reset_pulse(5);
      wait_core_cycles(45);
@@ -314,7 +314,7 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
      for (int offset = -8; offset <= 20; offset++)
        free_against_allocation(account_a, account_b, offset, offset == 20);
    endtask
-@@ -2623,6 +2790,320 @@
+@@ -2714,6 +2881,320 @@
      read_counters();
    endtask
  
@@ -635,7 +635,7 @@ diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
    // MAIN
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
-@@ -2644,20 +3125,29 @@
+@@ -2735,20 +3216,29 @@
        "extremes": watchdog_ns = 200000.0;
        "file": watchdog_ns = 300000.0;
        "counters": watchdog_ns = 200000.0;

@@ -34,6 +34,7 @@ module prc_cfg_port (
   logic                               done_sync;
   logic                               finished;
   logic                               ack_q;
+  logic                               ack_q_d;
 
   // SYNCHRONIZERS
   // Busy resets to busy, so that after a cfg reset no request starts before the core has let the last one go.
@@ -60,11 +61,15 @@ module prc_cfg_port (
       request <= 1'b0;
       request_parity <= 1'b0;
       ack_q <= 1'b0;
+      ack_q_d <= 1'b0;
     end else begin
       ack_q <= finished;
+      ack_q_d <= ack_q;
       case (state)
+        // A core reset can drop busy before the core has seen the request fall, so the wait also lasts through
+        // the ack cycle and the cycle after it: the next request edge ends cycle A + 3 at the earliest.
         WAIT: begin
-          if (!busy_sync) begin
+          if (!busy_sync && !ack_q && !ack_q_d) begin
             state <= IDLE;
           end
         end

@@ -866,12 +866,14 @@ module prc_tb;
   // CFG MONITOR
   bit previous_cfg_ack = 1'b0;
   bit previous_cfg_req = 1'b0;
+  longint port_busy_cycle = -1000;                // last cycle of the port's busy time after an ack cycle
 
   always @(negedge cfg_clk) begin : cfg_monitor
     cfg_cycle++;
     if (monitor_on) begin
-      // A request starts where cfg_req rises, or stays high after the acknowledge cycle.
-      if (cfg_req === 1'b1 && (!previous_cfg_req || previous_cfg_ack))
+      // The request edge is the first cfg_clk edge with cfg_req high while the port is idle: in the cycle in which
+      // cfg_req rises on an idle port, or in cycle A + 3 after an ack cycle A, with the inputs on the port then.
+      if (cfg_req === 1'b1 && ((!previous_cfg_req && cfg_cycle > port_busy_cycle) || cfg_cycle == port_busy_cycle + 1))
         expect_table_request(cfg_write === 1'b1, cfg_addr);
       if ($isunknown(cfg_ack))
         report_error("unknown value on cfg_ack");
@@ -884,6 +886,8 @@ module prc_tb;
       if (cfg_ack === 1'b1 && core_rst_n === 1'b0 && $realtime - core_fall_time > 40.0)
         report_error("cfg_ack high while the core is in reset");
     end
+    if (cfg_ack === 1'b1)
+      port_busy_cycle = cfg_cycle + 2;
     previous_cfg_ack = cfg_ack === 1'b1;
     previous_cfg_req = cfg_req === 1'b1;
   end
@@ -1968,6 +1972,93 @@ module prc_tb;
 
     // Core reset swept over a register request and the next one
     sweep_reset_around_request(spare_instrument, cold_account);
+
+    // Request held across an ack that a core reset has made early
+    held_request_after_reset();
+  endtask
+
+  // HELD REQUEST AFTER AN ACK GIVEN ACROSS A CORE RESET
+  // A read of the ID word whose request edge ends cycle Q, a core reset of 2 to 5 core cycles that starts 4 to 14
+  // core cycles after that edge, and cfg_req held high across the read's ack cycle A for a write of risk word 0x1028,
+  // whose write bit, address and data come on the port in cycle A + 2 (kind 0) or A + 1 (kind 1). The port is busy
+  // to the end of A + 2, so the write's request edge ends A + 3 at the earliest: its ack comes in A + 7 or later, with
+  // cfg_rdata 0, and the word holds the write's data. At least one read must be acknowledged within two cfg_clk
+  // cycles after the core reset, the case in which the reset has cleared busy before the ack cycle.
+  task automatic held_request_after_reset();
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] first_seen;
+    logic [31:0] second_seen;
+    longint edge_cycle;
+    longint first_ack;
+    longint second_ack;
+    real edge_time;
+    real ack_start_time;
+    int iterations;
+    int close_acks;
+    bit pulse_done;
+
+    address = risk_address(5, 0);
+    iterations = 0;
+    close_acks = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int delay = 4; delay <= 14; delay++)
+        for (int pulse = 2; pulse <= 5; pulse++) begin
+          data = iterations == 0 ? 32'h0002_004B : {4'd0, 12'(iterations), 4'd0, 12'(12'h04B + delay)};
+          repeat (4)
+            @(negedge cfg_clk);
+          cfg_drive_time = -1.0;
+          cfg_drive_point();
+          cfg_raise(1'b0, ADDRESS_ID, 32'd0);
+          edge_time = -1.0;
+          pulse_done = 1'b0;
+          fork
+            begin
+              @(posedge cfg_clk);
+              edge_cycle = core_cycle;
+              edge_time = $realtime;
+              while (core_cycle < edge_cycle + delay)
+                @(negedge core_clk);
+              core_reset_pulse(pulse);
+              pulse_done = 1'b1;
+            end
+          join_none
+
+          cfg_await_ack(ADDRESS_ID, first_seen);
+          first_ack = cfg_cycle;
+          ack_start_time = $realtime - CFG_HALF_PERIOD_NS;
+          if (core_fall_time > edge_time && ack_start_time > core_fall_time
+              && ack_start_time <= core_fall_time + 4.0 * CFG_HALF_PERIOD_NS + core_period_ns)
+            close_acks++;
+          cfg_next_cycle();
+          if (kind == 1)
+            cfg_raise(1'b1, address, data);
+          cfg_next_cycle();
+          cfg_raise(1'b1, address, data);
+          cfg_await_ack(address, second_seen);
+          second_ack = cfg_cycle;
+          cfg_next_cycle();
+          cfg_req = 1'b0;
+          while (!pulse_done)
+            @(negedge core_clk);
+
+          if (first_seen !== ID_WORD)
+            report_error($sformatf("held request, kind %0d, core reset at +%0d for %0d: ID read acknowledged with 0x%08h",
+                                   kind, delay, pulse, first_seen));
+          if (second_ack - first_ack < 7)
+            report_error($sformatf("held request, kind %0d, core reset at +%0d for %0d: acks in cfg cycles A and A + %0d (A + 7 at the earliest)",
+                                   kind, delay, pulse, second_ack - first_ack));
+          if (second_seen !== 32'd0)
+            report_error($sformatf("held request, kind %0d, core reset at +%0d for %0d: write to 0x%04h acknowledged with 0x%08h (0 expected)",
+                                   kind, delay, pulse, address, second_seen));
+          register_write(address, data);
+          cfg_read_exact(address, data);
+          iterations++;
+        end
+    $display("held request: %0d iterations, %0d reads acknowledged within two cfg_clk cycles after the core reset",
+             iterations, close_acks);
+    if (close_acks == 0)
+      report_error("held request: no read was acknowledged within two cfg_clk cycles after the core reset");
   endtask
 
   // REQUEST ABANDONED AT A CFG RESET
