@@ -882,7 +882,7 @@ Routing and repair after routing
   and clock-pin driver differ). That target is the project's own, not a limit of the sign-off configuration. The
   eco stage's routing takes up to about 9 ps from a few of the repaired paths (r09: 4.8 ps at FF into the credit
   macro's write data), so the vt stage, on the routed and extracted block, gives every path still under 8 ps one cell
-  of its data path one flavour slower (SLVT to RVT, RVT to LVT): the cell whose output has the most setup slack at SS,
+  of its data path one flavour slower (SLVT to LVT, LVT to RVT): the cell whose output has the most setup slack at SS,
   if above 40 ps. The swap keeps the footprint and every wire. On r09's eco database that was one inverter, and hold
   at FF went from 4.8 to 8.9 ps with setup unchanged.
 

@@ -72,12 +72,12 @@ puts "vt: $hold_swaps launching flops to RVT for hold"
 # takes up to about 9 ps from a few paths (r09: u_cfg_core.register_row[91]
 # into the credit macro's write data, 4.8 ps at FF). Hold of 6 ps stays for
 # the level above. Every path under 8 ps at any corner gets one cell of its
-# data path one flavour slower (SLVT to RVT, RVT to LVT) in each round: the
+# data path one flavour slower (SLVT to LVT, LVT to RVT) in each round: the
 # cell whose output has the most setup slack at SS, if that is above 40 ps.
 # Same footprint and pins, so no wire changes.
 set hold_target 8.0
 set hold_setup_floor 40.0
-set slower {_ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_R _ASAP7_75t_L}
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set hold_file [open $reports/hold_swaps.txt w]
 puts $hold_file "round cell from to hold_slack_ps setup_slack_ps endpoint"
 set margin_swaps 0
@@ -106,7 +106,8 @@ for {set round 1} {$round <= 6} {incr round} {
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
-      if {![regexp {_ASAP7_75t_(SL|R)$} $master]} {
+      if {![regexp {_ASAP7_75t_(SL|L)$} $master]
+          || [[ord::get_db] findMaster [string map $slower $master]] eq "NULL"} {
         continue
       }
       set setup [get_property $pin slack_max]

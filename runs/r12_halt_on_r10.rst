@@ -39,7 +39,10 @@ Stages
      - 3.3
      - routed and extracted: setup -24.22 ps, hold +7.98 ps. Four threshold swaps to SLVT
        (``u_cfg_core._14831_``, ``place15566``, ``u_cfg_core._18654_``, ``u_cfg_core._19728_``) on the register-port
-       read paths: setup +11.77 ps. No hold swap (no path under 8 ps)
+       read paths: setup +11.77 ps. No hold swap, although the worst hold path, at 7.98 ps, was under the
+       8 ps trigger: that vt stage took only SLVT and RVT cells as hold candidates, mapped them to RVT and LVT,
+       and found none with over 40 ps of setup slack on the path (one flavour slower is SLVT to LVT and LVT to
+       RVT, and LVT cells are candidates, from the vt stage of a later commit)
    * - halt_final, gds, views
      - 279, then about 500
      - 3.2
