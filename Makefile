@@ -19,7 +19,7 @@ CORE_WIDTH ?= 233.280
 CORE_HEIGHT ?= 166.320
 
 # RUNS
-THREADS ?= 8
+THREADS ?= 12
 FLOW_DIR ?= build/flow
 SIGNOFF_DIR ?= build/signoff
 CONFIG := signoff/smew_prc.toml
