@@ -191,7 +191,9 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pin. Each enters only the two-flop
 synchronizer of its own domain, and each flop with a reset uses the synchronized reset synchronously. A domain's clock
 must run while its reset is low, the reset must stay low for at least two cycles of that clock, and both resets must
-be applied after power-up. The tables in the SRAMs survive both resets.
+be applied after power-up. At power-up the first cfg reset cycle must come before ``core_rst_n`` is released, and after
+that the resets may come in any order. The tables in the SRAMs
+survive both resets.
 
 - A core reset alone clears the pipeline, the in-flight file, the decision queue and the counters without write-back.
   Orders in flight are lost with their decisions, and so may be the commits of the last 32 cycles before the reset.
@@ -227,8 +229,8 @@ two periods, so the ratio of the cfg_clk period to the core_clk period must not 
 Smew-PRC specification, sections Register port and Protocol models).
 
 The register map starts in the Smew-PRC interface specification, section Register map. The ID word at address 0x0000
-reads 0x5052_4301, and the configuration word at 0x0001 gives the lanes, file entries and decision slots, so a first
-read there shows that the block and the port are alive. The handshake and the access times are in section Register
+reads 0x5052_4301 in release 1.0.1 and 0x5052_4302 in release 1.1, and the configuration word at 0x0001 gives the
+lanes, file entries and decision slots, so a first read there shows that the block and the port are alive. The handshake and the access times are in section Register
 port of the same document.
 
 

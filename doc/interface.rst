@@ -123,7 +123,8 @@ Ports
 - ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. Chains 0 to 14 shift on core_clk and chain 15 on cfg_clk.
 - ``scan_en`` must be 0 in functional operation. With ``scan_en`` at 0 the block ignores ``scan_in``, and a functional
   testbench may drive it freely. With ``scan_en`` at 1 all clock gates are open. The RTL then reloads each file entry
-  in each cycle and the scanned netlist shifts its chains, and the block's state is lost.
+  in each cycle and the scanned netlist shifts its chains, and the block's state, the table contents included, is
+  lost. Software reloads the tables after shift mode.
 - ``scan_out`` is 0 in the RTL. After scan insertion it follows the last flop of its chain, and in functional mode it
   is not defined.
 
@@ -252,7 +253,8 @@ The upstream must keep ``ord_valid`` high, with ``ord_data`` unchanged, from the
 the transfer. The block relies on this rule. It checks the order on the pins in the cycle before it raises
 ``ord_ready``, and it takes ``ord_data`` as an order in each cycle in which ``ord_ready`` is high. If the upstream
 breaks the rule, the decisions and account rows that follow are not defined. A testbench must hold the rule as an
-assumption.
+assumption. In core reset cycles ``ord_valid`` and ``ord_data`` are free, and the rule applies again from cycle 1
+after reset.
 
 Ready rule
 ----------
@@ -291,7 +293,11 @@ commits of the account in its bank. Because transfers are at least 2 cycles apar
 Without register-port bank cycles each commit is in its bank by cycle T + 14 of its order. At most two idle entries
 then wait for a write-back, and one entry is free. An account-word access reads its row in one bank cycle and, for a
 write, writes it in another. Each of these can delay one write-back by one free bank cycle. They lie between the
-request edge and the core's done, at least two cfg_clk cycles before the ack cycle.
+request edge and the core's done. Every commit reaches its bank within 32 core_clk cycles of its commit cycle
+(Smew-PRC specification, section Write-back), so condition 3 holds again 32 core_clk cycles after the core's done at
+the latest, and the ack cycle ends more than three cfg_clk cycles after that done. With a cfg_clk period p, counted
+in core_clk periods, under 32/3 (9.75 ns at 914 ps), condition 3 can also fail for up to 32 - 3p core_clk cycles
+after the ack cycle.
 
 
 Decision port
@@ -333,12 +339,15 @@ Handshake
   is high.
 - The port samples the four inputs at one edge per request, the request edge. This is the first cfg_clk edge at which
   ``cfg_req`` is high while the port is idle, and the cycle it ends is the request cycle Q. The port is busy from a
-  request edge to the end of the second cycle after the ack cycle, and after a cfg reset (section Resets). A request
-  raised while the port is idle therefore has its request edge at the end of the cycle in which ``cfg_req`` rises.
+  request edge to the end of the second cycle after the ack cycle, and after a cfg reset (section Resets). With a
+  cfg_clk faster than 10 ns the port can stay busy longer, up to the third cfg_clk edge after 4 core_clk cycles past
+  the start of the ack cycle. A request raised while the port is idle therefore has its request edge at the end of the
+  cycle in which ``cfg_req`` rises.
 - The port ignores all four inputs while it is busy, the ack cycle included. A new request may be raised from the
   cycle after the ack cycle. ``cfg_req`` held high across the ack cycle counts as a new request, with the address and
   data on the port at its request edge. For an ack cycle A, the next request edge ends cycle A + 3 at the earliest,
   so two ack cycles are at least 7 cfg_clk cycles apart.
+- ``cfg_clk`` may be stopped while no request is in progress.
 - A request gets one ack cycle, except one abandoned by a cfg reset, which gets none. In the ack cycle
   ``cfg_rdata`` carries the read data for a read, and 0 for a write. Outside it ``cfg_rdata`` is not defined.
 - The access window of a request runs from its request edge to the end of its ack cycle.
@@ -512,8 +521,8 @@ Counters
      - T + 10
    * - 0x0006
      - check stall cycles
-     - cycle c in which ``ord_valid`` is high and ``ord_ready`` is low, cycle c-1 had no transfer, and ``ord_ready``
-       is still low in cycle c+1
+     - cycle c, not a reset cycle, in which ``ord_valid`` is high and ``ord_ready`` is low, cycle c-1 had no
+       transfer, and ``ord_ready`` is still low in cycle c+1
      - c + 1
 
 - A count is added at the end of its event cycle. A failed check in the cycle after a transfer is not a check stall
@@ -609,7 +618,8 @@ cycle n. The risk, credit and account tables survive both resets.
 
 At power-up the outputs are not defined until their domain has had a reset cycle. ``ord_ready`` and ``cfg_ack`` are
 known from the first reset cycle of their domain, and ``dec_valid`` from the cycle after the first core reset cycle.
-No control output is unknown after that. Both resets must be applied after power-up.
+No control output is unknown after that. Both resets must be applied after power-up. At power-up the first cfg reset
+cycle must come before ``core_rst_n`` is released.
 
 Core reset alone
 ----------------
@@ -653,8 +663,9 @@ cfg reset alone
   port and gets no ``cfg_ack``.
 - Inside, the abandoned access takes effect once, whole, or not at all. It takes effect if the core took it, which
   can happen up to 3 core cycles after the end of cycle Y, and it then runs to completion like any access. Its effect
-  and its hold on the account come no later than 32 core cycles after the end of cycle Y. For orders it is an access
-  with an unknown take cycle, whose access window runs from its request edge to the end of cycle 4 after the reset.
+  comes, and its hold on the account ends, no later than 32 core cycles after the end of cycle Y. For orders it is an
+  access with an unknown take cycle, whose access window runs from its request edge to the later of that point and
+  the end of cycle 4 after the reset.
 - Orders, decisions and counters carry on unaffected, and so does halt (release 1.1).
 - The port samples ``cfg_req`` from the end of cycle 4 after reset on, and up to three cycles later while the core still
   completes an abandoned access. A ``cfg_req`` high then, whether held through the reset or raised after it, is a new
@@ -664,8 +675,9 @@ cfg reset alone
 Both resets
 -----------
 
-The resets may be asserted and released in any order and may overlap in any way. Each domain behaves as above, and
-the block then starts as after a power-up reset, except for the table contents.
+After the power-up resets (section Reset cycles), the resets may be asserted and released in any order and may
+overlap in any way. Each domain behaves as above, and the block then starts as after a power-up reset, except for the
+table contents.
 
 - When both reset pins are low at a common time, an access in progress that has not been acknowledged is performed at
   most once, by the core before its reset, whole or not at all. It gets no ``cfg_ack`` and is not performed after the
