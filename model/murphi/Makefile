@@ -8,7 +8,8 @@ RUMURFLAGS = --threads $(THREADS)
 CFLAGS = -O2 -mcx16
 
 MODELS = handshake file_pipeline
-BAD_INPUTS = handshake_no_parity handshake_short_guard handshake_ack_in_reset file_pipeline_short_spacing
+BAD_INPUTS = handshake_no_parity handshake_short_guard handshake_ack_in_reset handshake_wait_on_busy \
+  file_pipeline_short_spacing
 
 .PHONY: all models bad-inputs clean $(MODELS) $(BAD_INPUTS)
 
@@ -52,13 +53,18 @@ $(BUILD)/handshake_ack_in_reset.m: $(BUILD)/handshake.m
 	sed 's/return ack_flop & !cfg_rst;/return ack_flop;/' $< > $@
 	grep -q "return ack_flop;" $@
 
+$(BUILD)/handshake_wait_on_busy.m: $(BUILD)/handshake.m
+	sed 's/if !busy_sync & !seen_ack_flop & !seen_ack_copy then/if !busy_sync then/' $< > $@
+	grep -q "if !busy_sync then" $@
+
 $(BUILD)/file_pipeline_short_spacing.m: file_pipeline.m | $(BUILD)
 	sed 's/file\[next_entry\]\.age >= 5/file[next_entry].age >= 4/' $< > $@
 	grep -q "file\[next_entry\]\.age >= 4" $@
 
-handshake_no_parity: EXPECTED = stale ack
+handshake_no_parity: EXPECTED = stale ack\|core took a completed request
 handshake_short_guard: EXPECTED = read data changes while the cfg side captures it
 handshake_ack_in_reset: EXPECTED = cfg_ack low in cfg reset
+handshake_wait_on_busy: EXPECTED = request edge before the end of cycle A + 3
 file_pipeline_short_spacing: EXPECTED = add reads a stale vector
 
 $(BAD_INPUTS): %: $(BUILD)/%

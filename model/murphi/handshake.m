@@ -5,6 +5,7 @@ const
 
 type
   request_t: scalarset(REQUEST_IDS);
+  since_ack_t: 0..2;
   status_t: enum { UNUSED, CURRENT, ABANDONED, COMPLETED };
   cfg_state_t: enum { CFG_IDLE, CFG_REQ, CFG_WAIT };
   core_state_t: enum { CORE_IDLE, CORE_TAKEN, CORE_DONE };
@@ -26,6 +27,8 @@ var
   parity: boolean;                   -- request parity, held with the request
   holding_id: request_t;             -- holding registers, no reset
   ack_flop: boolean;
+  ack_copy: boolean;                 -- the ack flop one cycle later
+  since_ack: since_ack_t;            -- cfg edges after the one that ended the last ack cycle, up to 2
   ack_id: request_t;                 -- cfg_rdata, no reset
   busy_capture: boolean;
   busy_sync: boolean;
@@ -100,6 +103,8 @@ procedure cfg_edge(late_busy: boolean; late_done: boolean; late_parity: boolean)
 var
   seen: boolean;
   parity_read: boolean;
+  seen_ack_flop: boolean;
+  seen_ack_copy: boolean;
 begin
   seen := cfg_ack();
   if seen then
@@ -122,15 +127,20 @@ begin
     endif;
     parity := false;
     ack_flop := false;
+    ack_copy := false;
     busy_capture := true;
     busy_sync := true;
     done_capture := false;
     done_sync := false;
   else
+    seen_ack_flop := ack_flop;
+    seen_ack_copy := ack_copy;
+    ack_copy := ack_flop;
     ack_flop := false;
     switch cfg_state
     case CFG_IDLE:
       if cfg_req & !busy_sync then
+        assert since_ack = 2 "request edge before the end of cycle A + 3";
         if isundefined(holding_id) | holding_id != master_id then
           holding_changed := true;
         endif;
@@ -166,7 +176,8 @@ begin
         cover "done of another request ignored" true;
       endif;
     case CFG_WAIT:
-      if !busy_sync then
+      -- WAIT lasts through the cycle after the ack cycle, whatever busy reads
+      if !busy_sync & !seen_ack_flop & !seen_ack_copy then
         cfg_state := CFG_IDLE;
       endif;
     endswitch;
@@ -193,6 +204,9 @@ begin
   if seen then
     cfg_req := false;
     undefine master_id;
+    since_ack := 0;
+  elsif since_ack < 2 then
+    since_ack := since_ack + 1;
   endif;
 end;
 
@@ -403,6 +417,8 @@ begin
   parity := false;
   undefine holding_id;
   ack_flop := false;
+  ack_copy := false;
+  since_ack := 2;
   undefine ack_id;
   busy_capture := true;
   busy_sync := true;
