@@ -229,9 +229,9 @@ two periods, so the ratio of the cfg_clk period to the core_clk period must not 
 Smew-PRC specification, sections Register port and Protocol models).
 
 The register map starts in the Smew-PRC interface specification, section Register map. The ID word at address 0x0000
-reads 0x5052_4301 in release 1.0.1 and 0x5052_4302 in release 1.1, and the configuration word at 0x0001 gives the
-lanes, file entries and decision slots, so a first read there shows that the block and the port are alive. The handshake and the access times are in section Register
-port of the same document.
+reads 0x5052_4301 in release 1.0 and 0x5052_4302 in release 1.1, and the configuration word at 0x0001 gives the
+lanes, file entries and decision slots, so a first read there shows that the block and the port are alive. The
+handshake and the access times are in section Register port of the same document.
 
 
 Release 1.1: the trading halt
