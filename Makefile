@@ -22,6 +22,9 @@ CORE_HEIGHT ?= 166.320
 THREADS ?= 12
 FLOW_DIR ?= build/flow
 SIGNOFF_DIR ?= build/signoff
+# Cores of each sign-off run. The two levels' runs overlap the ECO's layout, so
+# each takes fewer than all cores and memory stays under the machine's.
+SIGNOFF_JOBS ?= 6
 CONFIG := signoff/smew_prc.toml
 
 export TOP RTL_FILES MACROS CORE_PERIOD_PS PLATFORM_DIR CORE_UTILIZATION CORE_ASPECT \
@@ -330,7 +333,7 @@ halt-model-compare: halt-views
 	  $(OPENROAD_SCRIPT) scripts/model_compare.tcl | tee $(HALT_CHECKS_DIR)/model_compare.txt
 
 halt-signoff: halt-views
-	status=0; signoff run $(HALT_CONFIG) --out $(SIGNOFF_DIR)/smew_prc_halt || status=$$?; \
+	status=0; signoff run $(HALT_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/smew_prc_halt || status=$$?; \
 	$(MAKE) halt-checks || status=1; exit $$status
 
 # CI
@@ -379,19 +382,18 @@ halt-bench: eco-sources
 model:
 	$(MAKE) -C model/murphi
 
-# Both levels: release 1.0.1 at smew_prc, then its ECO, release 1.1, at
-# smew_prc_halt. The ECO starts once the first level's run and checks have
-# ended. The own checks run whatever the verdicts, and the target fails if any
-# run or check does.
+# Both levels: release 1.0.1 at smew_prc and its ECO, release 1.1, at
+# smew_prc_halt. Two jobs: once the final database is written, the ECO's layout
+# runs beside the first level's views, sign-off run and checks. The own checks
+# run whatever the verdicts, and the target fails if any run or check does.
 .PHONY: signoff-prc
 
 signoff-prc: views
-	status=0; signoff run $(CONFIG) --out $(SIGNOFF_DIR)/smew_prc || status=$$?; \
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/smew_prc || status=$$?; \
 	$(MAKE) -k checks || status=1; exit $$status
 
 signoff:
-	status=0; $(MAKE) signoff-prc || status=1; \
-	$(MAKE) halt-signoff || status=1; exit $$status
+	$(MAKE) -j2 -k signoff-prc halt-signoff
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
