@@ -332,8 +332,13 @@ halt-model-compare: halt-views
 	FLOW_DIR=$(HALT_DIR) VIEWS_DIR=$(HALT_VIEWS_DIR) CHECKS_DIR=$(HALT_CHECKS_DIR) THREADS=$(THREADS) \
 	  $(OPENROAD_SCRIPT) scripts/model_compare.tcl | tee $(HALT_CHECKS_DIR)/model_compare.txt
 
+# HALT_SIGNOFF_FLAGS=--record writes the level's figures into runs/signoff.csv,
+# as its first run must, since the level has no row there before it.
+HALT_SIGNOFF_FLAGS ?=
+
 halt-signoff: halt-views
-	status=0; signoff run $(HALT_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/smew_prc_halt || status=$$?; \
+	status=0; signoff run $(HALT_CONFIG) -j $(SIGNOFF_JOBS) $(HALT_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/smew_prc_halt \
+	  || status=$$?; \
 	$(MAKE) halt-checks || status=1; exit $$status
 
 # CI
