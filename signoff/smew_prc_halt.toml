@@ -97,33 +97,31 @@ macro_mw.fakeram7_64x256 = 2.2
 # FROZEN
 # The ECO keeps the signed-off database's pins, pin order, outline, clock tree
 # and placement. Exceptions: the seven new registers are new sinks of the
-# clock tree; the 58 gates that the patch leaves without loads are removed.
-# They are listed by name as flow/eco_patch.py reported them for r09's final
+# clock tree; the 59 gates that the patch leaves without loads are removed.
+# They are listed by name as flow/eco_patch.py reported them for r13's final
 # netlist (its patch report, build/flow/halt/patch.txt); a patch that removed
 # other gates would fail the frozen check on each of them.
 
 [frozen]
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_cfg_core.halt*", "u_issue.stage_halted*", "u_issue.decide_halted*",
-         "place11996", "place11997", "u_cfg_core._19686_", "u_cfg_core._19687_", "u_cfg_core._19688_",
-         "u_cfg_core._19689_", "u_cfg_core._19730_", "u_cfg_core._19733_", "u_cfg_core._19736_",
-         "u_cfg_core._19738_", "u_cfg_core._19739_", "u_cfg_core._19740_", "u_cfg_core._19743_",
-         "u_cfg_core._19745_", "u_cfg_core._19746_", "u_cfg_core._19747_", "u_cfg_core._19748_",
-         "u_cfg_core._19750_", "u_cfg_core._19751_", "u_cfg_core._19754_", "u_cfg_core._19755_",
-         "u_cfg_core._19758_", "u_cfg_core._19761_", "u_cfg_core._19763_", "u_cfg_core._19768_",
-         "u_cfg_core._19769_", "u_cfg_core._19771_", "u_cfg_core._19772_", "u_cfg_core._19773_",
-         "u_cfg_core._19774_", "u_cfg_core._19775_", "u_cfg_core._19776_", "u_cfg_core._19777_",
-         "u_cfg_core._19779_", "u_reduce._542_", "u_reduce._545_", "u_reduce._546_", "u_reduce._550_",
-         "u_reduce._557_", "u_reduce._558_", "u_reduce._567_", "u_reduce._569_", "u_reduce._570_", "u_reduce._571_",
-         "u_reduce._572_", "u_reduce._582_", "u_reduce._584_", "u_reduce._585_", "u_reduce._586_", "u_reduce._587_",
-         "u_reduce._588_", "u_reduce._589_", "u_reduce._590_", "u_reduce._591_", "u_reduce._592_", "u_reduce._593_",
-         "u_reduce._597_", "u_reduce._598_"]
+except = ["u_cfg_core.halt*", "u_issue.stage_halted*", "u_issue.decide_halted*", "place12000", "place12016",
+         "place12017", "u_cfg_core._19686_", "u_cfg_core._19687_", "u_cfg_core._19688_", "u_cfg_core._19689_",
+         "u_cfg_core._19730_", "u_cfg_core._19733_", "u_cfg_core._19736_", "u_cfg_core._19738_", "u_cfg_core._19739_",
+         "u_cfg_core._19740_", "u_cfg_core._19743_", "u_cfg_core._19745_", "u_cfg_core._19746_", "u_cfg_core._19747_",
+         "u_cfg_core._19748_", "u_cfg_core._19750_", "u_cfg_core._19751_", "u_cfg_core._19754_", "u_cfg_core._19755_",
+         "u_cfg_core._19758_", "u_cfg_core._19761_", "u_cfg_core._19763_", "u_cfg_core._19768_", "u_cfg_core._19769_",
+         "u_cfg_core._19771_", "u_cfg_core._19772_", "u_cfg_core._19773_", "u_cfg_core._19774_", "u_cfg_core._19775_",
+         "u_cfg_core._19776_", "u_cfg_core._19777_", "u_cfg_core._19779_", "u_reduce._542_", "u_reduce._545_",
+         "u_reduce._546_", "u_reduce._550_", "u_reduce._557_", "u_reduce._558_", "u_reduce._567_", "u_reduce._569_",
+         "u_reduce._570_", "u_reduce._571_", "u_reduce._572_", "u_reduce._582_", "u_reduce._584_", "u_reduce._585_",
+         "u_reduce._586_", "u_reduce._587_", "u_reduce._588_", "u_reduce._589_", "u_reduce._590_", "u_reduce._591_",
+         "u_reduce._592_", "u_reduce._593_", "u_reduce._597_", "u_reduce._598_"]
 reason = "new registers of the halt are new clock sinks; gates that the patch leaves dead are removed"
 
 # ECO TARGETS
 # Set from the patch before the layout run: 7 registers and 97 gates new,
-# 58 gates dead, 1 net rectified (the accept decision to the 16 lanes) and
+# 58 gates dead on r09's final netlist (59 on r13's), 1 net rectified (the accept decision to the 16 lanes) and
 # 12 register inputs rewired. Repair adds buffers for hold on the new
 # registers and their scan paths. Each new cell reroutes about four nets and
 # those of its row neighbours, and the nets whose guides cross it. On r09's
