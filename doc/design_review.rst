@@ -248,4 +248,6 @@ patched copies (sign-off level ``smew_prc_halt``).
        final database of r09, first patch): the six new issue flops joined chain 2 (649 flops) and ``halt`` chain 7
        (645), chain 15 kept its 93 cfg_clk flops, and all 16 chains shifted. Run r12 (the ECO on the release
        1.0.1 database): the new flops joined chains 2 (648), 3 (645) and 8 (644), chain 15 kept its 93 flops, and
-       all 16 chains shifted (9,753 flops). Not yet run on a release 1.1 build.
+       all 16 chains shifted (9,753 flops). Run r13 (release 1.1 on the release 1.0.2 database): the new flops
+       joined chains 2 (647), 3 (646) and 7 (645), chain 15 kept its 94 cfg_clk flops, and all 16 chains shifted
+       (9,754 flops).

@@ -8,12 +8,12 @@ die, and is loaded and read over its own register port. These notes give the top
 connect, clock, reset, test and power it, and how the hand-off views relate to the block's sign-off.
 
 Every figure of a layout comes from run r06 (release 1.0) and names it, except two. The timing model was compared with
-flat timing on the r10 views, the release 1.0.1 build at 7c53bf9 (section Timing model), and the hand-off SDC was
-compared port by port with the sign-off constraints once, on the r04 views. On the r06 build at 9c15335, ``make
-signoff`` and ``signoff run --release`` both gave SIGNOFF PASS, and every own check passed. Release 1.0.1 (r10)
-signed off with the same RTL and pins; its layout figures (setup +16.0 ps, hold +8.9 ps at FF, core_clk skew 29.1 ps
-at SS, 61.2 mW) are in the README and its run record, and have not yet replaced r06's in these notes. The limits are
-the specification's.
+flat timing on the r13 views, the release 1.0.2 build (section Timing model), and the hand-off SDC was compared port
+by port with the sign-off constraints once, on the r04 views. On the r06 build at 9c15335, ``make signoff`` and
+``signoff run --release`` both gave SIGNOFF PASS, and every own check passed. Release 1.0.2 (r13) signed off with the
+same pins and outline; its layout figures (setup +12.2 ps, hold +9.3 ps at FF, core_clk skew 31.4 ps at SS, 60.4 mW)
+are in the README and its run record, and have not yet replaced r06's in these notes. The limits are the
+specification's.
 
 
 Outline and placement
@@ -407,9 +407,9 @@ Its arcs count from the block's clock pins and include the insertion delay. With
 OpenSTA uses them as written. With ideal clocks it takes the model's clock tree path off them, so that an ideal clock
 stands for the edge at the block's registers.
 
-The model was compared with flat timing on the r10 views (the run record of the r10 views). It agreed with flat timing
-of the routed block without derates within 0.00 ps for setup and hold and 0.67 ps for the latest clock to output, at
-SS and FF. It has two limits that the level above must cover, with the r10 figures below:
+The model was compared with flat timing on the r13 views (the run record of r13). It agreed with flat timing of the
+routed block without derates within 0.00 ps for setup and hold and 0.69 ps for the latest clock to output, at SS and
+FF. It has two limits that the level above must cover, with the r13 figures below:
 
 - It carries no on-chip variation. ``write_timing_model`` sets the derates aside, so each arc is the nominal value at
   its corner. Under the sign-off's 5% and 10% derates, flat timing is worse than the model by up to the figures
@@ -422,31 +422,31 @@ SS and FF. It has two limits that the level above must cover, with the r10 figur
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - interface (ps, r10)
+   * - interface (ps, r13)
      - OCV on setup, SS / FF
      - OCV on hold, SS / FF
      - OCV on latest output, SS / FF
      - earliest output below model, SS / FF
    * - order in, ``ord_ready``
-     - 37.0 / 22.4
-     - 26.3 / 15.8
-     - 36.4 / 20.9
-     - 85.8 / 39.6
+     - 36.5 / 21.9
+     - 26.3 / 15.3
+     - 34.6 / 20.5
+     - 75.4 / 41.7
    * - decision out, ``dec_ready``
-     - 32.6 / 21.2
-     - 25.0 / 15.2
-     - 29.0 / 16.7
-     - 46.8 / 25.6
+     - 32.5 / 20.0
+     - 23.5 / 14.4
+     - 27.8 / 16.2
+     - 45.8 / 25.1
    * - register port
-     - 21.4 / 14.3
+     - 23.4 / 13.3
      - 8.2 / 4.6
-     - 18.8 / 10.1
-     - 154.8 / 82.7
+     - 17.6 / 9.5
+     - 109.5 / 60.5
    * - scan chains
-     - 26.7 / 15.3
-     - 26.1 / 15.5
-     - 30.1 / 17.6
-     - 55.9 / 29.5
+     - 25.5 / 15.1
+     - 25.2 / 15.5
+     - 30.0 / 18.5
+     - 49.3 / 27.9
 
 The last column includes the early derate on the earliest path. A flat timing run at the level above, with this
 netlist and SPEF, has neither limit.
@@ -459,9 +459,9 @@ Earliest clock to output
 the earliest and latest clock to output at 10 fF from flat timing of the same database, without derates and with the
 sign-off's early and late derates. The level above should use the model for setup, hold at the block's inputs and the
 latest clock to output, and the table's column "early OCV" as the earliest clock to output for hold on every block
-output (for example as a minimum output delay budget at the receiving register), or time the block flat. On the r10
-views (release 1.0.1) the tables agreed with flat timing within 0.1 ps at SS and FF, and the model's single clock to
-output at ``cfg_ack`` was 143.6 ps (SS) and 76.6 ps (FF) later than the earliest path, the largest gap of any
+output (for example as a minimum output delay budget at the receiving register), or time the block flat. On the r13
+views (release 1.0.2) the tables agreed with flat timing within 0.1 ps at SS and FF, and the model's single clock to
+output at ``cfg_ack`` was 97.3 ps (SS) and 53.9 ps (FF) later than the earliest path, the largest gap of any
 output.
 
 What rests on estimates

@@ -220,3 +220,13 @@ clocks. Area counts standard cells, taps and macros.
      - 0 router violations; DRC and LVS passed
      - not read
      - r12_halt_on_r10.rst
+   * - r13
+     - dfe924b (flow 59f0625; stage inputs as at adeff4c)
+     - sign-off of both levels from an empty build/ (release 1.0.2 and its release 1.1 ECO), 12 threads
+     - +12.2 (sign-off); release 1.1 +12.6
+     - 0
+     - +9.3 at FF (sign-off); release 1.1 +9.2
+     - 0
+     - 0 router violations; DRC and LVS passed at both levels
+     - 23,163 (final design report, with fill)
+     - r13_release.rst
