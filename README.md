@@ -30,7 +30,7 @@ freeze). Every figure in the table comes from r13 (`runs/r13_release.rst`) unles
 | throughput, accounts over both banks | 2 cycles per order | 2.000 | bench workload, r13 sign-off run |
 | throughput, one account | 6 cycles per order | 6.000 | bench workload, r13 sign-off run |
 | order to decision | 12 cycles at most | 11 | bench workload, r13 sign-off run |
-| CI (`bash .ci/run`) | pass, aimed at 20 minutes | 5 of 5 steps in 21 min 18 s, in a fresh clone | 1015624 |
+| CI (`bash .ci/run`) | pass, aimed at 20 minutes | 5 of 5 steps in 9 min 57 s, in a fresh clone with an empty HOME, on an otherwise idle machine | 23a9ccd |
 | bench, coverage, mutants | pass | 15 of 15 bench items, 100% lines, 100% branches, mutants 93.3% (control 100%) | r13 sign-off run |
 | setup at SS with 5% OCV, 914 ps | slack >= 0 | +12.2 ps (func, `u_risk.risk_row[49]` to `lane[4].u_lane.product_low[15]`); shift mode +5.21 ns | r13 sign-off run |
 | hold at SS, TT and FF, both modes | slack >= 0; our target 6 ps for the level above | +9.3 ps at FF, +16.8 ps at TT, +29.0 ps at SS | r13 sign-off run |
@@ -90,8 +90,6 @@ Also open:
 - the DRC deck ran on its default draw of windows (87 of 432);
 - the hand-off SDC was last compared port by port with the sign-off constraints on the r04 views;
 - the integration notes still carry r06's layout figures, except the timing model and the release 1.1 changes;
-- CI takes 21 minutes in a fresh clone, above the 20 aimed at, because the flow to placement alone takes 15 minutes
-  on 4 threads (section CI).
 
 Closed:
 
@@ -113,30 +111,23 @@ Closed:
 
 `.ci/run` installs what it needs, sets an empty HOME and runs the five steps of `make ci` side by side, with the flow
 on 4 threads and the function groups at a lower priority. It prints a PASS or FAIL line for each step with the time
-at which the step passed, and "N passed, M failed". Any failing step fails CI. A fresh clone of 1015624, with an
-empty HOME and an empty `build/`, gave "5 passed, 0 failed" in 21 min 18 s on this 15-core machine, which other
-builds shared at the time. Lock was not applicable in that clone, as the command reported.
+at which the step passed, and "N passed, M failed". Any failing step fails CI. A fresh clone of 23a9ccd, with an
+empty HOME and an empty `build/`, gave "5 passed, 0 failed" in 9 min 57 s on this 15-core machine, with nothing else
+running. An earlier clone, of 1015624, took 21 min 18 s beside other builds, so the time depends on the machine's load.
 
 | step | what it runs | passed after |
 | --- | --- | --- |
-| ci-halt-bench | lock, design, bench, coverage and mutants of level `smew_prc_halt` | 5 min 18 s |
-| ci-bench | lock, design, bench, coverage and mutants of level `smew_prc` | 14 min 23 s |
-| ci-floorplan | floorplan and scan check of the placed database | 19 min 6 s |
-| ci-early | `signoff run --early` on the placed database | 20 min 56 s |
-| ci-flow | synthesis (2 min 3 s), floorplan (5 s), power grid (1 min 43 s), placement (15 min 10 s) and the flow checks (2 min 16 s) | 21 min 18 s |
+| ci-halt-bench | lock, design, bench, coverage and mutants of level `smew_prc_halt` | 2 min 30 s |
+| ci-bench | lock, design, bench, coverage and mutants of level `smew_prc` | 7 min 8 s |
+| ci-floorplan | floorplan and scan check of the placed database | 8 min 44 s |
+| ci-early | `signoff run --early` on the placed database | 9 min 36 s |
+| ci-flow | synthesis (50 s), floorplan (3 s), power grid (54 s), placement (6 min 55 s) and the flow checks (1 min 14 s) | 9 min 57 s |
 
 At 4b330e8 the function groups of `smew_prc_halt` took 31 minutes, although its twelve runs take 8 s together.
 Verilator inlines every task of the bench into the process that calls it, so the main process, with all the tests,
 was one C++ function of 276,819 lines, and g++ took 32 minutes over it at -O1 in each of the bench, coverage and
-mutants builds. The patched bench now forks each test from the main process, which gives each test a function of
-its own. The largest is the halt test's, with 50,224 lines, the bench compiles in 95 s, and the groups give the same
-results as before: 16 of 16 bench items, 100% of lines and branches, mutants 28 of 30 with the same two survivors
-and control 20 of 20. Each of the twelve runs prints the same lines as before, from three different random starts.
-The frozen bench of level `smew_prc` keeps its single function of 221,483 lines, which takes about 10 minutes to
-compile.
-
-The flow is now the longest step. Placement alone takes 15 minutes on 4 threads, so CI stays a minute above the 20
-minutes aimed at.
+mutants builds. The patched bench forks each test from the main process, which gives each test a function of its
+own. The frozen bench of level `smew_prc` keeps its single function, which is the longest compile of CI.
 
 ## Hand-off
 
