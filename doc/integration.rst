@@ -7,13 +7,11 @@ port. Each instance takes orders from the order decoder that abuts it, sends dec
 die, and is loaded and read over its own register port. These notes give the top-level owner what is needed to place,
 connect, clock, reset, test and power it, and how the hand-off views relate to the block's sign-off.
 
-Every figure of a layout comes from run r06 (release 1.0) and names it, except two. The timing model was compared with
-flat timing on the r13 views, the release 1.0.2 build (section Timing model), and the hand-off SDC was compared port
-by port with the sign-off constraints once, on the r04 views. On the r06 build at 9c15335, ``make signoff`` and
-``signoff run --release`` both gave SIGNOFF PASS, and every own check passed. Release 1.0.2 (r13) signed off with the
-same pins and outline; its layout figures (setup +12.2 ps, hold +9.3 ps at FF, core_clk skew 31.4 ps at SS, 60.4 mW)
-are in the README and its run record, and have not yet replaced r06's in these notes. The limits are the
-specification's.
+Every figure of a layout comes from run r13, the build of release 1.0.2 and of its release 1.1 ECO, and names it,
+except where a figure names another run: the hand-off SDC was compared port by port with the sign-off constraints
+once, on the r04 views, and some checks of the hand-off files and of shift mode (sections Scan, Constraints and Timing
+model) are r06's (release 1.0) and were not repeated on r13. On the r13 build ``make signoff`` and ``signoff run
+--release`` gave SIGNOFF PASS at both levels, and every own check passed. The limits are the specification's.
 
 
 Outline and placement
@@ -35,7 +33,7 @@ Outline and placement
      - signals on M1 to M7, power on M8 and M9
 
 The outline is frozen with the RTL (the Smew-PRC specification, sections Floorplan and RTL freeze). The abstract
-obstructs M1 to M9 over the block from x = 0 to 235.440 um and y = 0 to 169.907 um (r06), because the block's own
+obstructs M1 to M9 over the block from x = 0 to 235.440 um and y = 0 to 169.529 um (r13), because the block's own
 wiring and power mesh occupy every layer. The level above therefore routes nothing over the block, reaches it only at
 its pins, and treats the whole outline as the block's.
 
@@ -44,7 +42,8 @@ Pins
 ====
 
 All signal pins sit on the die edge, south pins on M5 (0.024 x 0.192 um) and west pins on M4 (0.192 x 0.024 um), on
-the tracks of their layer. The north and east edges have none. Positions are pin centres from the abstract (r06).
+the tracks of their layer. The north and east edges have none. Positions are pin centres from the abstract (r13, the
+same as r06's).
 
 South edge, west to east, in the neighbours' shared-channel order, at a pitch of 1.344 to 1.392 um:
 
@@ -89,7 +88,7 @@ Clocks
 ======
 
 Both clocks enter on the west edge. ``core_clk`` drives one tree to the 9,653 core registers, the 130 clock gates and
-the ten SRAM clock pins, and ``cfg_clk`` a small tree to the 93 registers of the register port (r06). The periods and
+the ten SRAM clock pins, and ``cfg_clk`` a small tree to the 94 registers of the register port (r13). The periods and
 uncertainties are the specification's (section Clocks and modes), with periods of 914 ps and 10 ns in functional
 mode and 10 ns for both in shift mode.
 
@@ -97,50 +96,50 @@ mode and 10 ns for both in shift mode.
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - figure (ps), r06
+   * - figure (ps), r13
      - core_clk SS
      - core_clk FF
      - cfg_clk SS
      - cfg_clk FF
    * - insertion delay over the registers, min to max
-     - 369.2 to 404.0
-     - 221.7 to 245.6
-     - 85.1 to 89.7
-     - 47.5 to 51.2
+     - 370.2 to 401.6
+     - 219.0 to 249.9
+     - 87.4 to 92.2
+     - 48.6 to 52.4
    * - mean insertion delay
-     - 382.8
-     - 232.7
-     - 87.2
-     - 49.0
+     - 383.0
+     - 233.4
+     - 89.8
+     - 50.3
    * - skew over the registers and SRAM clock pins
-     - 34.8
-     - 44.5
-     - 4.5
-     - 3.7
+     - 31.4
+     - 45.2
+     - 4.8
+     - 3.9
    * - SRAM clock pins, min to max
-     - 376.5 to 402.9
-     - 228.2 to 266.2
+     - 373.5 to 399.0
+     - 229.1 to 264.2
      -
      -
    * - reference register, early and late arrival
-     - 357.9, 407.7
-     - 218.3, 247.1
-     - 80.3, 94.2
-     - 45.3, 52.5
+     - 358.3, 407.7
+     - 217.4, 249.5
+     - 83.0, 97.0
+     - 46.6, 54.0
    * - clock tree path of the timing model, min to max
-     - 342.5 to 387.5
-     - 208.8 to 259.8
-     - 57.9 to 66.2
-     - 36.6 to 42.3
+     - 342.3 to 387.8
+     - 207.1 to 258.3
+     - 57.8 to 66.4
+     - 36.9 to 42.8
 
 The first four rows come from our clock script (``make checks``), the reference registers from the hand-off SDC and
 the clock tree path from the timing model. Like sign-off, the clock script counts from the clock edge at the input of
 the BUFx2 driving cell that the constraints put on each clock port, with each arrival midway between its early and
 late value under the 5% derates. The clock tree path of the timing model counts from the block's pin, with no driving
-cell and no derate. The skew of 34.8 ps at SS meets our own target of 50 ps (the specification, section Clock tree).
-At FF the latest clock pin is that of bank 0 part 0, and over the flops alone the skew is 24.0 ps. The port registers
-lie within 16.6 ps of their mean at SS (``u_issue.risk_address[0]``), in our clock script against its limit of 30 ps
-and in the r06 sign-off run against 45.7 ps.
+cell and no derate. The skew of 31.4 ps at SS meets our own target of 50 ps (the specification, section Clock tree).
+At FF the latest clock pin is that of bank 0 part 0, and over the flops alone the skew is 30.9 ps. The port registers
+lie within 10.3 ps of their mean at SS (``u_issue.risk_address[7]``) in our clock script, against its limit of 30 ps,
+and within 10.5 ps in the r13 sign-off run, against 45.7 ps.
 
 Port budgets
 ------------
@@ -148,9 +147,9 @@ Port budgets
 The specification's input and output delays count from the mean clock arrival at the block's registers, not from
 the clock pin. The sign-off constraints place each budget at the register whose arrival is nearest that mean, at each
 corner. The hand-off constraints write that register's arrival as a figure, late for maximum delays and early for
-minimum ones. At SS in r06 the order inputs thus get a maximum input delay of 366 + 407.7 = 773.7 ps and a minimum of
-357.9 ps after the core_clk edge, and the decision outputs a maximum output delay of 457 - 407.7 = 49.3 ps and a
-minimum of -357.9 ps.
+minimum ones. At SS in r13 the order inputs thus get a maximum input delay of 366 + 407.7 = 773.7 ps and a minimum of
+358.3 ps after the core_clk edge, and the decision outputs a maximum output delay of 457 - 407.7 = 49.3 ps and a
+minimum of -358.3 ps.
 
 For the level above this means that an order word must reach the pins no later than 366 ps after core_clk reaches
 the block's registers, and must not change before the earliest of those registers has seen the edge. A decision
@@ -238,7 +237,7 @@ Release 1.1: the trading halt
 =============================
 
 Release 1.1 changes the block's function and nothing at its boundary: pins, pin order, outline, clock tree and
-placement are those of release 1.0.1, which the sign-off level ``smew_prc_halt`` holds in its frozen table, so the
+placement are those of release 1.0.2, which the sign-off level ``smew_prc_halt`` holds in its frozen table, so the
 abstract, the floorplan of the level above and the port budgets stay as they are. The interface specification, sections
 Register map, Decision and Where requests meet, gives the behaviour. For the level above it changes four things:
 
@@ -258,9 +257,10 @@ A halt write acts like every register access: each order takes halt in its cycle
 the request edge are decided with the old value and orders transferred after the ack cycle begins with the new one.
 Rates and latency are those of release 1.0.
 
-The hand-off views of release 1.1 are made as those of release 1.0.1, from the ECO's database, by ``make halt-views``
-into ``build/views/halt``. Release 1.1 has not been cut: its figures (timing, power, clock tree) will come from its
-release run and are not given here.
+The hand-off views of release 1.1 are made as those of release 1.0.2, from the ECO's database, by ``make halt-views``
+into ``build/views/halt``. In r13 its setup was +12.6 ps at SS, its hold +9.2 ps at FF, its power 60.4 mW and its
+core_clk skew 31.1 ps at SS, and its timing model lay within 2.0 ps of release 1.0.2's in every figure of section
+Timing model; the r13 run record gives them in full.
 
 
 Scan
@@ -277,7 +277,7 @@ only while both clocks are stopped. Shift runs at 100 MHz on both clocks, with 3
 
    * - chains
      - clock
-     - flops per chain (r06)
+     - flops per chain (r13)
      - data at ``scan_out``
    * - 0, 2, 4, 6, 8, 10, 12
      - core_clk
@@ -293,15 +293,16 @@ only while both clocks are stopped. Shift runs at 100 MHz on both clocks, with 3
      - true
    * - 15
      - cfg_clk
-     - 93
-     - inverted
+     - 94
+     - true
 
-The figures come from our shift simulation of the final netlist (``make checks``, r06), which shifts a pattern
-through every chain. A load of the longest chain takes 644 cycles, 6.44 us at 100 MHz. In the r06 sign-off run, shift
-mode met setup by 5.2 ns at SS, and hold by 18.4 ps at SS and 2.2 ps at FF. The worst hold path at FF runs inside the
-block, into the write enable of bank 1 part 0. Under the hand-off shift constraints the worst hold slack from a scan
-input is 23.8 ps at SS (``scan_in[14]``) and 7.7 ps at FF (``scan_in[9]``, into the issue stage), so the scan inputs
-have little hold margin against their minimum input delay of 0.
+The figures come from our shift simulation of the final netlist (``make checks``, r13), which shifts a pattern
+through every chain. A load of the longest chain takes 644 cycles, 6.44 us at 100 MHz. In the r13 sign-off run, shift
+mode met setup by 5.21 ns at SS, and hold by 29.0 ps at SS and 9.3 ps at FF. The worst hold path at FF runs inside
+the block, from ``u_credit.credit_row[205]`` into the scan input of ``u_credit.credit_row[101]``. Under the hand-off
+shift constraints of r06 the worst hold slack from a scan input was 23.8 ps at SS (``scan_in[14]``) and 7.7 ps at FF
+(``scan_in[9]``, into the issue stage), so the scan inputs have little hold margin against their minimum input delay
+of 0; that analysis was not repeated on r13.
 
 OpenSTA with the kit's clock-gate view passes no clock edge through a gate whose enable or test enable is held at 1.
 In shift mode it therefore leaves the gated registers untimed. With the hand-off shift constraints, ``check_setup``
@@ -322,7 +323,7 @@ The level above joins its supply to these shapes.
    :widths: 45 55
 
    * - figure
-     - value (r06 sign-off run)
+     - value (r13 sign-off run)
    * - static IR drop, VDD
      - 0.78% (5.44 mV of 0.70 V, at risk array part 1)
    * - static IR drop, VSS
@@ -330,17 +331,17 @@ The level above joins its supply to these shapes.
    * - left to the level above, of 3% per rail
      - 2.22% on VDD and 2.09% on VSS (15.6 mV and 14.6 mV)
    * - workload power at TT
-     - 60.3 mW, about 86 mA per rail
+     - 60.4 mW, about 86 mA per rail
    * - of it, the ten SRAMs
      - 39.3 mW (65%)
    * - of it, the clock network
-     - 9.7 mW
+     - 9.8 mW
    * - of it, leakage
      - 1.5 mW
 
 The drop was computed with ideal supplies at the M9 pin shapes and the workload run's power. The drops of the levels
 add, so the level above must keep its own drop, from the bumps to these pins, within the 3% rail budget less the
-block's share. The specification's plan (section Power grid) gives the block 1% and the chip grid 2%, and r06 stays
+block's share. The specification's plan (section Power grid) gives the block 1% and the chip grid 2%, and r13 stays
 within that split. The power is that of the testbench's workload run, 1,200 orders spread over both banks at one
 every two cycles followed by 200 orders on one account at one every six.
 
@@ -471,4 +472,4 @@ What rests on estimates
   every corner. Setup and hold inside the block rest on them. No port path passes an SRAM (r06), so the port figures
   of the model do not.
 - Power and IR drop, through the SRAM share, as described under Power.
-- Cell counts in the requirements and the plan. The figures here are from the r06 layout.
+- Cell counts in the requirements and the plan. r13 placed 85,489 cells, 73,540 of them from synthesis.
