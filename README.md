@@ -89,7 +89,8 @@ Also open:
 - the timing model carries no OCV (the integration notes give what OCV adds per interface);
 - the DRC deck ran on its default draw of windows (87 of 432);
 - the hand-off SDC was last compared port by port with the sign-off constraints on the r04 views;
-- the integration notes still carry r06's layout figures, except the timing model and the release 1.1 changes;
+- the integration notes carry r13's layout figures, but their checks of the hand-off files in shift mode (scan-input
+  hold, untimed endpoints, the shift-mode model's ports) are still r06's;
 
 Closed:
 
