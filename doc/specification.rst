@@ -875,7 +875,7 @@ Routing and repair after routing
 - The eco stage repairs slew, setup and hold on the routed block with its extracted parasitics, removes every signal
   wire and routes the whole block again from the updated guides, in a session of its own. A route of only the changed
   nets, their row neighbours and the nets crossing moved cells stopped on DRT-1231 (a kept pin without an access
-  point) in every attempt of r08, so keeping the other wires is not part of release 1.0.1. The same code, without the
+  point) in every attempt of r08, so keeping the other wires is not part of release 1.0.2. The same code, without the
   whole-block switch, routes the release 1.1 ECO.
 - Hold is repaired to 14 ps at SS and FF. Our target is at least 6 ps of hold slack at SS, TT and FF in both modes on
   the final database, because the level above reads a block's hold a few ps worse than the block alone (its port slews
@@ -924,10 +924,10 @@ Release 1.1
 
 Release 1.1 adds the trading halt (sections Function, Halt, Where requests meet and Resets, and in the Smew-PRC
 interface specification the decision word, the register map, section Where requests meet and section Resets). It is
-built as a functional ECO on the routed database of release 1.0.1, whose RTL is that of release 1.0. The frozen
-rtl/, model/ and tb/ stay as they are, so that make still rebuilds release 1.0.1. The change is a patch in eco/,
-which ``make eco-sources`` applies to copies of the three folders under build/eco/src, and sign-off level
-``smew_prc_halt`` judges those copies (eco/design.json) under the same locked limits.
+built as a functional ECO on the routed database of release 1.0.2, whose RTL is that of release 1.0 with the register
+port's WAIT mend. The frozen rtl/, model/ and tb/ stay as they are, so that make still rebuilds release 1.0.2. The
+change is a patch in eco/, which ``make eco-sources`` applies to copies of the three folders under build/eco/src, and
+sign-off level ``smew_prc_halt`` judges those copies (eco/design.json) under the same locked limits.
 
 The patch adds these cells to the netlist. Gate counts are our estimate before synthesis.
 
@@ -981,7 +981,7 @@ How the ECO is made
 
 No tool here computes a functional patch, so the flow finds it by simulation (``flow/eco_patch.py``). The patched
 RTL is synthesised by the flow's own script (``make halt-synth``). Synthesis maps each module alone and then
-flattens, so the unchanged modules come out cell for cell as in release 1.0.1, while ``u_cfg_core``, ``u_issue`` and
+flattens, so the unchanged modules come out cell for cell as in release 1.0.2, while ``u_cfg_core``, ``u_issue`` and
 ``u_reduce`` are mapped anew and their cells numbered anew. The script simulates that netlist and the signed-off final
 netlist on the same 4,096 random patterns: every register, input port and macro output gets the same random values
 in both, by name, and ``scan_en`` is held at 0. Registers that synthesis left without a register name (the register
