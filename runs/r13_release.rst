@@ -148,6 +148,10 @@ Level smew_prc
 
 The record group passed against the row of ``runs/signoff.csv`` (r06's figures), every figure within 2%.
 
+DRC on other windows: ``signoff run signoff/smew_prc.toml --only drc --seed N`` on the same final database, for N = 7,
+8 and 9 (each a partial run, no sign-off), drew 87 other windows each and passed with 0 judged markers (48,795, 47,613
+and 48,997 markers in the rules that stock blocks break too, not judged).
+
 Own checks (``make -k checks``), all PASS:
 
 - outline 233.280 x 166.320 um core (1.4026:1), 54.11% starting utilization (57.61% in the placed database);

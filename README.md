@@ -38,7 +38,7 @@ freeze). Every figure in the table comes from r13 (`runs/r13_release.rst`) unles
 | equivalence, RTL match, structure, crossings, size | pass | pass | r13 sign-off run |
 | gate simulation, synthesized and final netlists | pass | pass, 22 items | r13 sign-off run |
 | LVS, routing | pass | pass, 0 router violations | r13 sign-off run |
-| DRC | no marker | 0 judged markers (87 of the die's 432 windows) | r13 sign-off run |
+| DRC | no marker | 0 judged markers in each of four draws of 87 of the die's 432 windows (sign-off run, seeds 7, 8, 9) | r13 sign-off run and `--only drc --seed N` runs |
 | static IR drop | 3% per rail | 0.78% VDD, 0.91% VSS | r13 sign-off run |
 | power, workload at TT | reported | 60.4 mW, of it macros 39.3 mW and clock 9.8 mW | r13 sign-off run |
 | clock slew at TT | 60 ps | 21.8 ps | r13 sign-off run |
@@ -87,7 +87,9 @@ Also open:
   and every stated behaviour, and the specification gives the argument (section Memories). The same two survive at
   level `smew_prc_halt`;
 - the timing model carries no OCV (the integration notes give what OCV adds per interface);
-- the DRC deck ran on its default draw of windows (87 of 432);
+- the DRC deck ran on 87 of the die's 432 windows in each run; on r13's final database four draws (the sign-off run's
+  and `--only drc` runs with `--seed` 7, 8 and 9) gave 0 judged markers, but the draws may overlap, so not every
+  window has been checked;
 - the hand-off SDC was last compared port by port with the sign-off constraints on the r04 views;
 - the integration notes carry r13's layout figures, but their checks of the hand-off files in shift mode (scan-input
   hold, untimed endpoints, the shift-mode model's ports) are still r06's;
