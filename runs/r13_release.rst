@@ -81,8 +81,10 @@ The halt ECO's detailed route (30.0 GB) and the first level's sign-off run were 
 kept at least 9 GB free (a log of ``free`` every 30 s).
 
 Databases (sha256, first 12 hex digits): synth.v 15a2238edb63, place.odb 25b442b8f265, route.odb 96882336f2ca,
-eco.odb b1ca6c7ebee4, final.odb 17ed8729cd65. No second build of this commit was made, so whether a build at 12
-threads repeats is not shown here; r09 and r10 repeated at 8 threads.
+eco.odb b1ca6c7ebee4, final.odb 17ed8729cd65. A second build, ``make final`` in a fresh clone of b954bc5 (the same
+stage inputs) with an empty ``build/``, from 08:21 to 09:52 on the otherwise quiet machine beside three DRC runs,
+gave every one of these files byte for byte, and pdn.odb, cts.odb, grt.odb, vt.odb, final.v and final.def too;
+final.spef differed only in its ``*DATE`` line. Its route took 1,772 s and its eco stage 2,096 s.
 
 Hold after the vt stage
 =======================

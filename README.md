@@ -78,8 +78,10 @@ Release 1.0.2, item by item:
 - The eco stage keeps the routed wires: **open**. The router, given only the changed nets, stopped on kept pins
   (DRT-1231) in every attempt of r08, so the eco stage removes every signal wire and routes the whole block again from
   its guides (29 minutes and 30.2 GB at 12 threads in r13).
-- A build that repeats: r09 and r10 gave byte-equal databases at 8 threads. r13 ran at 12 threads, and no second build
-  at 12 threads has been made, so its repeat is **not shown**.
+- A build that repeats: **closed**. A second build of the smew_prc stages at 12 threads, in a fresh clone of b954bc5
+  with an empty `build/`, gave the same synth.v and the same databases byte for byte as r13 from pdn.odb through
+  final.odb, with the same final.v and final.def, and a final.spef equal but for its date line. r09 and r10 repeated
+  at 8 threads before.
 
 Also open:
 
@@ -197,7 +199,7 @@ running the halt ECO beside the first level's views and sign-off run), then `sig
 --release` and `signoff run signoff/smew_prc_halt.toml --release`. Tags `v1.0.2` and `v1.1` name adeff4c where the
 clone has them. On this 15-core, 47 GB machine r13's stages of level `smew_prc` took 87 minutes from an empty `build/`,
 with a peak of 31.9 GB in detailed route; its sign-off run took about 43 minutes on 6 cores beside the halt ECO, and
-the own checks about 8 minutes. The thread count is pinned by `THREADS`; r13 is the only build at 12 threads so far.
+the own checks about 8 minutes. The thread count is pinned by `THREADS`; a second build at 12 threads gave r13's databases byte for byte.
 
 
 ## Release 1.1, trading halt
@@ -298,6 +300,6 @@ make halt-views        # release 1.1: the hand-off views of the ECO database, in
 ```
 
 `build/` holds every result and can be a link to a cache folder. Threads are pinned by `THREADS` (12 by default, the
-count of r13), since the routers' results depend on it. Builds at 8 threads repeated exactly (r09 and r10); no second
-build at 12 threads has been made. `make signoff HALT_SIGNOFF_FLAGS=--record` writes the figures of level
+count of r13), since the routers' results depend on it. Builds repeat exactly at a fixed count: r09 and r10 at 8
+threads, r13 and a second build of its stages at 12. `make signoff HALT_SIGNOFF_FLAGS=--record` writes the figures of level
 `smew_prc_halt` into `runs/signoff.csv`, as r13 did for the level's first row.
