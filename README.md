@@ -196,10 +196,11 @@ early-output tables.
 
 To rebuild it: `git clone`, `git checkout adeff4c`, `make signoff` (12 threads by default; it builds both levels,
 running the halt ECO beside the first level's views and sign-off run), then `signoff run signoff/smew_prc.toml
---release` and `signoff run signoff/smew_prc_halt.toml --release`. Tags `v1.0.2` and `v1.1` name adeff4c where the
-clone has them. On this 15-core, 47 GB machine r13's stages of level `smew_prc` took 87 minutes from an empty `build/`,
-with a peak of 31.9 GB in detailed route; its sign-off run took about 43 minutes on 6 cores beside the halt ECO, and
-the own checks about 8 minutes. The thread count is pinned by `THREADS`; a second build at 12 threads gave r13's databases byte for byte.
+--release` and `signoff run signoff/smew_prc_halt.toml --release`. Tags `v1.0.2` and `v1.1` name adeff4c where the clone
+has them. On this 15-core, 47 GB machine r13's stages of level `smew_prc` took 87 minutes from an empty `build/`, with a
+peak of 31.9 GB in detailed route; its sign-off run took about 43 minutes on 6 cores beside the halt ECO, and the own
+checks about 8 minutes. The thread count is pinned by `THREADS`; a second build at 12 threads gave r13's databases byte
+for byte.
 
 
 ## Release 1.1, trading halt
