@@ -302,5 +302,5 @@ make halt-views        # release 1.1: the hand-off views of the ECO database, in
 
 `build/` holds every result and can be a link to a cache folder. Threads are pinned by `THREADS` (12 by default, the
 count of r13), since the routers' results depend on it. Builds repeat exactly at a fixed count: r09 and r10 at 8
-threads, r13 and a second build of its stages at 12. `make signoff HALT_SIGNOFF_FLAGS=--record` writes the figures of level
-`smew_prc_halt` into `runs/signoff.csv`, as r13 did for the level's first row.
+threads, r13 and a second build of its stages at 12. `make signoff HALT_SIGNOFF_FLAGS=--record` writes the figures of
+level `smew_prc_halt` into `runs/signoff.csv`, as r13 did for the level's first row.
